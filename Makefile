@@ -52,7 +52,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final gds signoff-slice signoff check-floorplan early ci test clean
+.PHONY: synth floorplan place cts grt route final gds signoff-slice signoff views check-floorplan early ci test clean
 
 synth:
 	$(call stage,$(OUT)/1_synth.v,$(synth_inputs),$(OUT)/1_synth.log,$(YOSYS) -c flow/synth.tcl)
@@ -104,14 +104,17 @@ ci:
 
 test: ci
 
-# every level from the RTL, the command on each, then the project's own checks;
-# the top stops at its clock tree for now, so its run fails on the later stages
-signoff: gds top-cts
+# every level from the RTL to GDS, the command on each, then the project's own checks
+signoff: gds top-gds
 	@status=0; \
 	signoff run signoff/bsc_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/bsc_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) checks CHECK_SLICE_DB=build/bsc_slice/6_final.odb CHECK_TOP_DB=build/bsc_top/4_cts.odb || status=1; \
+	$(MAKE) checks CHECK_SLICE_DB=build/bsc_slice/6_final.odb CHECK_TOP_DB=build/bsc_top/6_final.odb || status=1; \
 	exit $$status
+
+# hand-off views: GDS, netlist and SPEF of each level beside its database
+# (6_final.*), the slice's LEF and Liberty at SS, TT and FF, and constraints/
+views: gds slice-views top-gds
 
 clean:
 	rm -rf $(OUT)

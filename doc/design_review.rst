@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it (R1 to R7). A second reading of the plan against the requirements added S1 and S2. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The state column says whether that test or run has been seen to pass on the design as it stands, and names the run in the run table (runs/runs.rst).
+The plan was reviewed before design work by working concrete cases through it (R1 to R7). A second reading of the plan against the requirements added S1 and S2. The mirrored north macros, the slice's own clock tree and the power grid on M8 and M9 were reviewed in the same way once they were planned (T1 to T6). A claim from that review that the 256x128 view is 67.2 um tall did not hold for the installed LEF, which is 16.72 x 84 um. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The state column says whether that test or run has been seen to pass on the design as it stands, and names the run in the run table (runs/runs.rst).
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +67,34 @@ The plan was reviewed before design work by working concrete cases through it (R
      - Only sample words are dropped after reset. Control packets on lane 0 are decoded from the first accepted word, and the transform restarts lane 0 on a packet boundary.
      - top bench ``reset`` (phase 1 starts with CONFIG and TIMING and checks every header); model unit test
      - passes: top bench reset runs, phase 1 opens with CONFIG and TIMING (run ci-clean-clone)
+   * - T1
+     - A propagated clock adds no network latency to a port delay, so budgets counted from the edge at the slice's clock pin give inputs about 240 ps of extra setup time and ask for about 284 ps of hold delay on every input.
+     - high
+     - None needed in the constraints, which already count port delays from the mean clock arrival at the registers once the tree is built. The plan now says so.
+     - ``constraints/bsc_slice_common.sdc``; ``signoff run`` clocks and slack on the slice; every boundary path's hold in ``checks/flat_timing.tcl``
+     - STATE_T1
+   * - T2
+     - The slice's leaf drivers carry 12 flops, 15 flops or one macro pin, so equal depth does not give equal arrival, and feeding a late fakeram one level higher moves it by a whole stage.
+     - medium
+     - The clock stage measures every sink after the tree and reports insertion and skew, and the plan states the depths as they are. With the north macros mirrored no fakeram is fed higher.
+     - ``flow/bsc_slice/clock.tcl`` report; ``signoff run`` clocks on the slice
+     - STATE_T2
+   * - T4
+     - If the slices entered the top's drop analysis as abstracts without current, the 2.5% would be checked against the spine's current alone.
+     - medium
+     - The command adds each slice's power from its own run to its instance. The plan says so.
+     - ``signoff run`` power and ir on the top
+     - STATE_T4
+   * - T5
+     - The plan's list of H-tree buffers added up to 25, not 28.
+     - low
+     - The list now names the centre buffer and the two branch repeaters.
+     - ``flow/htree.py``; top clock stage report
+     - fixed in the plan; the generated tree has 28 buffers (run top-cts-1)
+   * - T6
+     - A fakeram pin lies 0.060 um from the macro edge, so a mirrored macro on the R0 grid would have its M4 pins half a track off.
+     - low
+     - The north macros start one 0.048 um step lower, where the mirrored pins meet the tracks, and the floorplan check holds every macro pin on an M4 track.
+     - ``tests/check_floorplan.tcl`` in CI
+     - passes on the placed slice; fails on a copy with one macro moved by 0.024 um (139 pins off track)
+

@@ -135,7 +135,9 @@ One clock ``clk`` at 1.0 GHz enters at the middle of the north edge. A generated
    skew over every flop and macro of both levels                100 ps
    ============================================================ ============
 
-The generator is flow/htree.py. It reads the die, the ``clk`` pin and the eight slice clock pins from the placed database and writes the tree as plain OpenROAD commands: a root below the pin, two repeaters down the trunk to the die centre, a split up and down to two branch nodes, a second split to one buffer at the height of each row's clock pins, and two leaves at each tap, 28 buffers in all. No wire between buffers is longer than 120 um, and the trunk is routed on M6 and M7 only. The spine's registers hang on the leaf of the nearest tap and get their local trees from the tree builder. Delay buffers between each spine leaf and its local tree bring the spine's registers toward the middle of the slice's clock latency, so that boundary paths have hold and setup margin in both directions, and stop 20 ps short of the 595 ps limit. With placement parasitics at SS the taps arrive at 291 ps within 0.3 ps (run top-cts-1).
+The generator is flow/htree.py. It reads the die, the ``clk`` pin and the eight slice clock pins from the placed database and writes the tree as plain OpenROAD commands: a root below the pin, two repeaters down the trunk to a centre buffer, a split up and down through one repeater each to two branch nodes, a second split to one buffer at the height of each row's clock pins, and two leaves at each tap, 28 buffers in all. No wire between buffers is longer than 120 um, and the trunk is routed on M6 and M7 only. The spine's registers hang on the leaf of the nearest tap and get their local trees from the tree builder. Delay buffers between each spine leaf and its local tree bring the spine's registers toward the middle of the slice's clock latency, so that boundary paths have hold and setup margin in both directions, and stop 20 ps short of the 595 ps limit. With placement parasitics at SS the taps arrive at 291 ps within 0.3 ps (run top-cts-1).
+
+The slice builds its own tree in flow/bsc_slice/clock.tcl rather than with the tree builder, which had put its branch points into the bank rows, where the legalizer moved them to the west strip and left branches of different depth. Every clock gate is copied once for each group of at most 12 of its registers, split by location into groups of equal size, and the registers on the free clock get one BUFx8 leaf buffer for each group of at most 15. Each fakeram gets a BUFx16f at the band end of its pin channel. Above these leaf drivers the script builds four levels of BUFx12, each splitting its group in four by location, and a BUFx16f root at the clock pin drives the trunk to the top node. Every flop and macro sits below the root, the four tree levels and its leaf driver. The leaf drivers carry different loads (12 flops, 15 flops or one macro pin), so equal depth does not by itself give equal delay. The stage therefore measures the arrival at every sink after the tree, feeds a fakeram that arrives more than 15 ps after the registers' mean one level higher, and warns when insertion or skew is over its budget. With the north macros mirrored no fakeram needs it.
 
 A boundary path launches in a slice and captures in the spine beside it, or the reverse. Both clocks share the H-tree down to the tap, so only the slice's tree and the spine's local tree are uncommon. At 5% OCV on about 240 ps each this is about 24 ps, and with the 8 ps hold uncertainty a boundary path needs about 32 ps of hold margin.
 
@@ -156,7 +158,7 @@ Floorplan
 
 The die is a tall rectangle with the spine column at its centre. Row ``r`` (0 at the north) holds ``u_slice_2r`` on the left and ``u_slice_2r+1`` on the right. Right slices are placed R0 with their pins on their west edge, and left slices are the MY image of the same layout. A band at the north edge holds the lane input registers, the control decode and the symbol table, and a band at the south edge holds the egress register.
 
-Inside a right slice the two history macros are stacked in a column along the east edge, each R0 with a pin channel of about 7 um on its west side. Bank 0 is a row of three macros along the north edge and bank 1 a row of three along the south edge, west of the history column, each with a 7 um pin channel on its west side. Every channel opens into the middle band, so no core area is closed in by macros. Every fakeram pin is on M4 on the macro's west edge.
+Inside a right slice the two history macros are stacked in a column along the east edge, each with a pin channel of about 7 um on its west side. Bank 0 is a row of three macros along the north edge and bank 1 a row of three along the south edge, west of the history column, each with a 7 um pin channel on its west side. Every channel opens into the middle band, so no core area is closed in by macros. Every fakeram pin is on M4 on the macro's west edge, with the clock pin at its top end. The macros of the north half (bank 0 and the upper history macro) are therefore mirrored about the horizontal axis (MX) and the south ones are R0, so that every clock pin lies at the band end of its channel. Each macro is placed so that its M4 pins lie on the M4 tracks in either orientation, which the floorplan check holds.
 
 Utilization is the standard-cell area at the start of placement, taps and scan flops included, over the core area less the macros, their halos and the pin channels. The slice starts at 53%, and its outline is fixed at RTL freeze. Its width is a multiple of 0.432 um and its height of 2.16 um, so that mirrored copies stay on the routing tracks.
 
@@ -169,7 +171,7 @@ The constraints are in constraints/, one set for each level and mode, in ps and 
 
 The top's port budgets are the locked ones: 400 ps outside the block on the lanes, 500 ps on the egress and on every other port in ``func``, 3,000 ps on every port in ``shift``.
 
-The slice's ports all meet a register beside the slice's spine edge, so one set of budgets serves the eight placements. The outside of an input is the spine register's clock-to-output, a few micrometres of wire and a buffer (together about 95 ps at SS, estimated from the cell tables before any layout of the top), and the uncommon part of the two clock trees (24 ps at 5% OCV on about 240 ps each). Rounded up, the slice gives 150 ps outside and keeps 850 ps. Outputs get the same 150 ps. For hold, the minimum delay outside is -24 ps, so the slice's own paths carry the 24 ps of uncommon-tree OCV. With the 8 ps of hold uncertainty that gives the 32 ps of boundary hold margin that the clock plan asks for, whatever the spine side adds.
+The slice's ports all meet a register beside the slice's spine edge, so one set of budgets serves the eight placements. The outside of an input is the spine register's clock-to-output, a few micrometres of wire and a buffer (together about 95 ps at SS, estimated from the cell tables before any layout of the top), and the uncommon part of the two clock trees (24 ps at 5% OCV on about 240 ps each). Rounded up, the slice gives 150 ps outside and keeps 850 ps. Port delays count from the mean clock arrival at the slice's registers, not from the edge at its clock pin: after the tree the SDC gives them that arrival as a reference, so the slice's own tree latency is not counted as outside time. Outputs get the same 150 ps. For hold, the minimum delay outside is -24 ps, so the slice's own paths carry the 24 ps of uncommon-tree OCV. With the 8 ps of hold uncertainty that gives the 32 ps of boundary hold margin that the clock plan asks for, whatever the spine side adds.
 
 The flow SDC of the top times paths from ``test_mode``, ``scan_en`` and ``scan_in`` and to ``scan_out`` over ten cycles. Those ports are static within a mode, and the spine gates the chain ports with ``scan_en``, so in ``func`` they are constant and in ``shift`` the clock is 10 ns. The sign-off SDCs carry no such exception. They hold the ports by case analysis in ``func`` and time them at 10 ns in ``shift``, so sign-off checks every path that the flow relaxes. The slice's flow SDC does the same for ``test_mode`` and ``scan_en``.
 
@@ -179,6 +181,15 @@ Floorplan figures
 The slice's height is set by the history column: two macros of 84 um, a gap of 2.064 um between them so that rows and rails can run under the column's M5 straps, and one row of margin at each edge, 170.64 um in all (79 rows of 2.16 um). The blocked part of the core (macros, pin channels, halos and the gap) is 10,151 um2 at every width, since the width changes only the west strip. The width is therefore the cell area at the start of placement divided by 0.53, plus 10,151 um2, over the 170.1 um core height, rounded to a multiple of 0.432 um. With 3,829 um2 of cells at K = 12 (synthesis, scan flops and taps), the slice is 101.952 x 170.64 um at 53.25%.
 
 The die is two slices and the spine column wide (2 x 101.952 + 30.24 = 234.144 um) and four slice rows and the two bands tall (4 x 170.64 + 2 x 15.12 = 712.8 um). The slices abut the die's east and west edges and each other, and every origin lies on the 0.432 by 2.16 um grid.
+
+Power grid
+----------
+
+Each slice has M1 and M2 rails under its rows and M5 straps of 0.12 um every 5.4 um, which are its supply pins. The fakerams' M4 supply rails meet the M5 straps above them. The top repeats the rails and the M5 straps in the spine column and the bands. Above them run M6 straps of 0.288 um every 10.8 um, M7 straps of 0.544 um every 10.8 um, M8 straps of 1.6 um every 20 um and M9 straps of 2.0 um every 20 um, each pitch holding one strap of each rail. The M6 straps cross the slices and meet the slices' M5 straps in vias, so every slice strap is fed every 10.8 um along its length. M8 and M9 carry only power.
+
+The supply comes from a bump array on M9, which is an integration assumption of this block. Each rail has bumps on a 40 um grid, the VDD and VSS grids are 10 um apart in x and 20 um in y, and each pad is 16 um across. Every bump stands on an M9 strap of its own rail, so no redistribution layer is needed. The die holds 108 VDD and 102 VSS bumps. Sign-off takes each pad as three source points along the strap below it, 6 um apart. The floorplan script writes the points from the straps it has built and stops when the sign-off configuration holds others.
+
+The static drop limit of 3% of the supply is shared between the levels, because a slice cell sees the top's drop to the slice's straps plus the slice's own drop below them. The slice gets 0.5%, since no cell is more than 2.7 um from an M5 strap and the rails carry only the current of a short row segment. The top gets 2.5%, since it carries the whole die's current from the bumps down five metal layers. The top's drop analysis adds each slice's power from the slice's own sign-off run to its instance, so the slices' current flows through the top grid.
 
 Sizing
 ------

@@ -98,10 +98,24 @@ set banks [lsearch -all -inline -index 1 $macros fakeram_256x64]
 judge [expr {[llength $history] == 2 && [llength $banks] == 6}] \
   "macros: [llength $history] fakeram_256x128 and [llength $banks] fakeram_256x64"
 
+set m4_grid [$block findTrackGrid [[[$block getDataBase] getTech] findLayer M4]]
+set m4_offset [lindex [$m4_grid getGridY] 0]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_offset}]
 foreach macro $macros {
   lassign $macro name master x0 y0 x1 y1 inst
   set orient [$inst getOrient]
-  judge [expr {$orient eq "R0"}] [format "%s %s at (%.3f, %.3f) orientation %s" $master $name $x0 $y0 $orient]
+  set expected [expr {$y0 > $height / 2 ? "MX" : "R0"}]
+  judge [expr {$orient eq $expected}] [format "%s %s at (%.3f, %.3f) orientation %s (expected %s)" $master $name $x0 $y0 $orient $expected]
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($y - $m4_offset) % $m4_pitch != 0} {
+      incr off_track
+    }
+  }
+  judge [expr {$off_track == 0}] [format "%s signal pins off the M4 tracks: %d" $name $off_track]
   set halo [$inst getTransformedHalo]
   set west [expr {[$halo xMin] / $dbu}]
   judge [expr {$west >= $channel_width}] [format "%s keep-out west %.2f um" $name $west]

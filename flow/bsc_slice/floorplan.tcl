@@ -28,11 +28,15 @@ set step_y 0.048
 set south_y [expr {ceil($core_margin / $step_y) * $step_y}]
 set north_edge [expr {$die_height - $core_margin}]
 
-# history column along the east edge
+# history column along the east edge. The fakeram clock pin is at the top
+# of its west edge, so the north macros are mirrored (MX) to bring it next
+# to the middle band; at R0 it sat at the far end of a 43 um pin channel,
+# with about 80 ps of clock slew at TT. Mirrored, the pins land 0.024 um
+# higher, so the north macros start one step lower to stay inside the core.
 set history_x [expr {floor(($die_width - $macro_width) / $step_x) * $step_x}]
-set history_y [list [expr {floor(($north_edge - $history_height) / $step_y) * $step_y}] $south_y]
-foreach name $history y $history_y {
-  place_macro -macro_name $name -location [list $history_x $y] -orientation R0
+set history_y [list [expr {(floor(($north_edge - $history_height) / $step_y) - 1) * $step_y}] $south_y]
+foreach name $history y $history_y orientation {MX R0} {
+  place_macro -macro_name $name -location [list $history_x $y] -orientation $orientation
 }
 
 # bank 0 along the north edge and bank 1 along the south edge, west of the history column
@@ -42,9 +46,9 @@ for {set i 0} {$i < 3} {incr i} {
   set x [expr {floor(($x - $channel_width - $macro_width) / $step_x) * $step_x}]
   set column_x [linsert $column_x 0 $x]
 }
-set north_y [expr {floor(($north_edge - $bank_height) / $step_y) * $step_y}]
+set north_y [expr {(floor(($north_edge - $bank_height) / $step_y) - 1) * $step_y}]
 foreach name [lrange $banks 0 2] x $column_x {
-  place_macro -macro_name $name -location [list $x $north_y] -orientation R0
+  place_macro -macro_name $name -location [list $x $north_y] -orientation MX
 }
 foreach name [lrange $banks 3 5] x $column_x {
   place_macro -macro_name $name -location [list $x $south_y] -orientation R0

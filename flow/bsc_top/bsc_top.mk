@@ -16,12 +16,13 @@ top-synth:
 	$(call stage,$(top_out)/1_synth.v,$(top_rtl) flow/synth.tcl $(top_common),$(top_out)/1_synth.log,BLOCK=bsc_top OUT=$(top_out) $(YOSYS) -c flow/synth.tcl)
 	@cat $(top_out)/synth_counts.txt
 
-# views of the slice with its clock tree: the routed slice once it exists
-SLICE_VIEW_STAGE ?= $(if $(wildcard $(slice_out)/6_final.odb),6_final,4_cts)
-slice_view_db = $(slice_out)/$(SLICE_VIEW_STAGE).odb
+# views of the routed slice; SLICE_VIEW_STAGE=4_cts starts the top before
+# the slice is routed, for trials only, since the tree's latency differs
+SLICE_VIEW_STAGE ?= 6_final
+slice_view_db = $(slice_out)/$(SLICE_VIEW_STAGE).odb $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(slice_out)/6_final.spef)
 
 slice-views: $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),final,cts)
-	$(call stage,$(slice_out)/bsc_slice.lef,$(slice_view_db) flow/bsc_top/slice_views.tcl $(top_common),$(slice_out)/slice_views.log,(for corner in SS TT FF; do CORNER=$$corner SLICE_DB=$(slice_view_db) $(top_openroad) flow/bsc_top/slice_views.tcl || exit 1; done))
+	$(call stage,$(slice_out)/bsc_slice.lef,$(slice_view_db) flow/bsc_top/slice_views.tcl $(top_common),$(slice_out)/slice_views.log,(for corner in SS TT FF; do CORNER=$$corner SLICE_DB=$(firstword $(slice_view_db)) $(top_openroad) flow/bsc_top/slice_views.tcl || exit 1; done))
 
 top-floorplan: top-synth slice-views
 	$(call stage,$(top_out)/2_floorplan.odb,$(top_out)/1_synth.v $(slice_views) flow/bsc_top/floorplan.tcl flow/scan.tcl $(top_common) $(top_sdc),$(top_out)/2_floorplan.log,$(top_openroad) flow/bsc_top/floorplan.tcl)
@@ -44,3 +45,27 @@ top-early: top-place
 top-cts: top-place
 	$(call stage,$(top_out)/4_cts.odb,$(top_out)/3_place.odb $(slice_views) flow/bsc_top/clock.tcl flow/htree.py $(top_common) $(top_sdc),$(top_out)/4_cts.log,PYTHON_EXE=$(PYTHON_EXE) $(top_openroad) flow/bsc_top/clock.tcl)
 	@cat $(top_out)/4_cts.rpt
+
+.PHONY: top-grt top-route top-final top-gds
+
+top_stage = BLOCK=bsc_top OUT=$(top_out) $(top_openroad)
+
+top-grt: top-cts
+	$(call stage,$(top_out)/5_1_grt.odb,$(top_out)/4_cts.odb $(slice_views) flow/global_route.tcl $(top_common) $(top_sdc),$(top_out)/5_1_grt.log,$(top_stage) flow/global_route.tcl)
+
+top-route: top-grt
+	$(call stage,$(top_out)/5_2_route.odb,$(top_out)/5_1_grt.odb flow/detail_route.tcl $(top_common),$(top_out)/5_2_route.log,$(top_stage) flow/detail_route.tcl)
+
+top-final: top-route
+	$(call stage,$(top_out)/6_final.odb,$(top_out)/5_2_route.odb flow/final.tcl $(top_common),$(top_out)/6_final.log,$(top_stage) flow/final.tcl)
+
+# the slices' GDS merged by cell name
+top_gds_lefs = $(gds_lefs) $(slice_out)/bsc_slice.lef
+top_gds_cells = $(gds_cells) $(slice_out)/6_final.gds
+top-gds: top-final gds
+	$(call stage,$(top_out)/6_final.gds,$(top_out)/6_final.def $(top_gds_lefs) $(top_gds_cells),$(top_out)/6_gds.log,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(platform_dir)/KLayout/asap7.lyt --output $(top_out)/klayout.lyt \
+	    --lef-files $(top_gds_lefs) --reference-dir $(top_out) && \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bsc_top -rd in_def=$(top_out)/6_final.def \
+	    -rd in_files="$(top_gds_cells)" -rd seal_file="" -rd out_file=$(top_out)/6_final.gds \
+	    -rd tech_file=$(top_out)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)

@@ -7,8 +7,6 @@ json::write indented 0
 
 read_db $build_dir/3_place.odb
 read_corners $flavours
-read_liberty -corner slow $slice_lib
-read_liberty -corner fast $slice_dir/bsc_slice_FF.lib
 read_sdc $sdc_flow
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -224,6 +222,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# supplies first: global_connect passes over dont_touch cells
+global_connect
+
 # repair leaves the tree as built
 foreach name [concat $htree_buffers $delay_buffers] {
   set inst [$block findInst $name]
@@ -256,8 +257,6 @@ foreach corner {slow fast} side {max min} {
   lappend report [format "before repair, %s %s slack: %.1f ps" $corner $side [slack_ps $corner $side]]
 }
 
-set setup_margin 0
-set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

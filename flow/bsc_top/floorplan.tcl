@@ -202,7 +202,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name core -voltage_domains CORE -pins M7
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.5
@@ -213,6 +213,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# M8 and M9 carry power only. Each rail's M9 straps lie 20 um apart, and the
+# bumps of a rail stand on every other strap of it.
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
 # the slices' own M5 straps meet the M6 straps that cross them
 define_pdn_grid -name slices -macro -cells bsc_slice -voltage_domains CORE \
   -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
@@ -221,6 +230,56 @@ pdngen
 
 foreach net {VDD VSS} {
   check_power_grid -net $net
+}
+
+# bumps: each rail on a 40 um grid, the two grids 10 um apart in x and 20 um
+# in y. A pad of 16 um lands on the strap below its centre, which sign-off
+# takes as three source points along the strap.
+proc m9_straps {net} {
+  set centres {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      lappend centres [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
+set bump_lines {}
+foreach net {VDD VSS} first_row [list [expr {$bump_pitch / 2}] $bump_pitch] {
+  set straps [m9_straps $net]
+  set columns {}
+  set next [lindex $straps 0]
+  foreach x $straps {
+    if {$x >= $next - 0.001} {
+      lappend columns $x
+      set next [expr {$x + $bump_pitch}]
+    }
+  }
+  set points {}
+  for {set y $first_row} {$y + $bump_pad / 2 < $die_height} {set y [expr {$y + $bump_pitch}]} {
+    foreach x $columns {
+      foreach dy [list [expr {-$bump_pad * 3 / 8}] 0 [expr {$bump_pad * 3 / 8}]] {
+        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
+      }
+    }
+  }
+  utl::report "$net: [llength $columns] bump columns, [expr {[llength $points] / 3}] bumps"
+  lappend bump_lines "sources.$net = \[[join $points {, }]\]"
+}
+set handle [open $build_dir/bumps.toml w]
+puts $handle [join $bump_lines \n]
+close $handle
+
+# sign-off takes its sources from signoff/bsc_top.toml, which must hold these
+set handle [open signoff/bsc_top.toml]
+set config [read $handle]
+close $handle
+foreach line $bump_lines {
+  if {[string first $line $config] < 0} {
+    error "signoff/bsc_top.toml does not hold the bumps of this grid: copy $build_dir/bumps.toml into its \[power\] table"
+  }
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -46,6 +46,13 @@ set rail_pitch 0.54
 set m5_pitch 5.4
 set m6_pitch 10.8
 set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 20.0
+set m9_width 2.0
+set m9_pitch 20.0
+set m9_offset 9.072
+set bump_pitch 40.0
+set bump_pad 16.0
 
 # placement
 set place_density 0.55
@@ -60,3 +67,23 @@ set signal_layers M2-M7
 # the trunk down and the taps arrived 35 ps later, past the 320 ps budget.
 set clock_layers M6-M7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*}
+
+# routing and repair, for the common stages
+set dont_use $dont_use_cells
+set min_layer M2
+set max_layer M7
+set min_clock_layer M6
+set setup_margin 0
+set hold_margin 10
+set hold_buffer_limit 30
+set routing_adjustment 0.25
+set route_iterations 20
+
+# the slices' timing views join each corner
+rename read_corners read_cell_corners
+proc read_corners {flavours} {
+  global slice_dir
+  read_cell_corners $flavours
+  read_liberty -corner slow $slice_dir/bsc_slice_SS.lib
+  read_liberty -corner fast $slice_dir/bsc_slice_FF.lib
+}

@@ -31,9 +31,15 @@ create_clock -name clk -period $clock_period [get_ports clk]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
-# the slice routes its tree on M4 and M5 and estimates it with M5
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# the routed slice's extraction, or else the placement estimate with the
+# tree on M5
+set spef [file rootname $source_db].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $slice_lef
