@@ -17,7 +17,8 @@ global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
 # repair on routed parasitics, then reroute what moved
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# extraction reads slews a few percent above the global-route estimate
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement

@@ -91,18 +91,22 @@ proc stitch_scan_chains {chains longest {first 0}} {
       set source [[$inst findITerm QN] getNet]
     }
     set output [$block findBTerm "scan_out\[$port\]"]
-    set tied [$output getNet]
+    set net [$output getNet]
     $output disconnect
     $output connect $source
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-      set driver [[lindex [$tied getITerms] 0] getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $tied
-      }
-    } elseif {$tied ne "NULL" && [$tied getName] eq [$output getName]} {
-      # a constant net left with the port's name reads as a second driver of the port
-      $tied rename constant_scan_out_$port
+
+    # the constant that synthesis tied the port to, often through a buffer,
+    # is left with no load; its driver keeps the port's name and would read
+    # as a second driver of the port, so the cells are removed back to the tie
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+      set iterm [lindex [$net getITerms] 0]
+      if {![$iterm isOutputSignal]} break
+      set driver [$iterm getInst]
+      set input [$driver findITerm A]
+      set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $next
     }
     utl::report "chain $port: [llength $order] flops on [dict size $groups] clock nets"
   }

@@ -120,12 +120,32 @@ foreach inst [$block getInsts] {
 }
 set band_margin [$block micronsToDbu 1.5]
 
-# fakeram buffers, at the band end of each pin channel
+# fakeram buffers, at the band end of each pin channel and centred on a
+# strap of the grid. Left at the row end beside the history column, such a
+# buffer drew its current through 4 um of rail to the nearest via stack,
+# and the static drop there was 0.69% against the slice's 0.5%.
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {![$wire isVia] && [[$wire getTechLayer] getName] eq $supply_layer} {
+      lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
+    }
+  }
+}
+set straps [lsort -integer -unique $straps]
+set row_end [$block micronsToDbu [expr {$channel_width + 0.6}]]
+
 set index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  set x [expr {[[$inst getBBox] xMin] - [$block micronsToDbu 3.5]}]
+  set strap [lindex $straps 0]
+  foreach candidate $straps {
+    if {$candidate <= [[$inst getBBox] xMin] - $row_end} {
+      set strap $candidate
+    }
+  }
+  set x [expr {$strap - [$macro_master getWidth] / 2}]
   set y [expr {max($band_bottom + $band_margin, min($band_top - $band_margin, [[$pin getBBox] yCenter]))}]
   add_driver $macro_master clock_macro_$index clock_macro_net_$index $clock_net [list [list $pin $x $y]] $x $y
   incr index

@@ -69,3 +69,11 @@ top-gds: top-final gds
 	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bsc_top -rd in_def=$(top_out)/6_final.def \
 	    -rd in_files="$(top_gds_cells)" -rd seal_file="" -rd out_file=$(top_out)/6_final.gds \
 	    -rd tech_file=$(top_out)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+
+# pictures of the final layouts, for the README and runs/pictures
+picture_lefs = $(foreach file,$(gds_lefs),--lef $(file))
+.PHONY: pictures
+pictures: final top-final
+	$(PYTHON_EXE) flow/bsc_top/picture.py $(slice_out)/6_final.def $(slice_out)/final.png $(picture_lefs) --pin-layer M4 --width 360
+	$(PYTHON_EXE) flow/bsc_top/picture.py $(top_out)/6_final.def $(top_out)/final.png $(picture_lefs) \
+	  --lef $(slice_out)/bsc_slice.lef --width 240

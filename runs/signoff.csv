@@ -1,0 +1,17 @@
+name,figure,value
+bsc_slice,bench_cycles,27016
+bsc_slice,bench_group_cycles,768
+bsc_slice,bench_header_latency_cycles,9
+bsc_slice,bench_short_group_cycles,383
+bsc_slice,cell_area_um2,3973.25
+bsc_slice,core_area_um2,17342
+bsc_slice,die_area_um2,17397.1
+bsc_slice,excepted_endpoints,0
+bsc_slice,exceptions,3
+bsc_slice,hold_slack_ns,0.00683
+bsc_slice,period_ns,1
+bsc_slice,power_mw,46.3865
+bsc_slice,setup_slack_ns,0.072232
+bsc_slice,synth_cells,26258
+bsc_slice,timed_endpoints,20982
+bsc_slice,wire_length_um,209914
