@@ -127,3 +127,69 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - +1,932 hold buffers
      - \-
      - top_htree.rst
+   * - slice-clock-exp
+     - slice
+     - clock stage variants 0 to 10 on one placement; run 7 routed and extracted
+     - +100.8 (run 7)
+     - 0
+     - +10.0 (run 7)
+     - \-
+     - 0 (run 7)
+     - 27,525 (run 7)
+     - \-
+     - slice_clock_tree_2.rst
+   * - slice-grt-2
+     - slice
+     - global routing with the tree builder's tree; stopped
+     - \-
+     - \-
+     - -49.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - slice_clock_tree_2.rst
+   * - top-route-1
+     - top
+     - detailed routing and fill on earlier slice views
+     - +3.6 (global route)
+     - 0
+     - +9.7 (global route)
+     - 0
+     - 0
+     - \-
+     - 4,213 spine
+     - top_route_1.rst
+   * - slice-signoff-3
+     - slice
+     - GDS and full sign-off, script-built tree
+     - +87.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 27,530 placed
+     - 3,971
+     - slice_signoff_2.rst
+   * - slice-signoff-4
+     - slice
+     - GDS and full sign-off, scan, slew and drop fixes
+     - +72.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 27,559 placed
+     - 3,973
+     - slice_signoff_2.rst
+   * - slice-signoff-5
+     - slice
+     - sign-off of slice-signoff-4 with --record: SIGNOFF PASS
+     - +72.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 27,559 placed
+     - 3,973
+     - slice_signoff_2.rst

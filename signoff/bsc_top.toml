@@ -17,6 +17,12 @@ name = "bsc_slice"
 lef = "build/bsc_slice/bsc_slice.lef"
 lib = { slow = "build/bsc_slice/bsc_slice_SS.lib", typical = "build/bsc_slice/bsc_slice_TT.lib", fast = "build/bsc_slice/bsc_slice_FF.lib" }
 
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the spine's flops become scan flops at the floorplan and its four chains are stitched after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bsc_top_func.sdc"]

@@ -1,6 +1,6 @@
 top_out = build/bsc_top
 slice_out = build/bsc_slice
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 PYTHON_EXE ?= python3
 top_openroad = THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
 
