@@ -15,6 +15,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "bsc_slice"
 lef = "build/bsc_slice/bsc_slice.lef"
+gds = "build/bsc_slice/6_final.gds"
 lib = { slow = "build/bsc_slice/bsc_slice_SS.lib", typical = "build/bsc_slice/bsc_slice_TT.lib", fast = "build/bsc_slice/bsc_slice_FF.lib" }
 
 [[inserted]]

@@ -129,10 +129,12 @@ dict for {slice pins} $partitions {
   utl::report "[dict get $htree_spine_nets $slice]: [llength $pins] registers"
 }
 
+# leaves kept within 30 um: a leaf of the egress band had reached a register
+# 77 um away, with 97 ps of clock slew at TT (run top-signoff-1)
 clock_tree_synthesis -clk_nets [dict values $htree_spine_nets] \
   -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -dont_use_dummy_load
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

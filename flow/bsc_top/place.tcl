@@ -55,21 +55,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set source [[$inst findITerm QN] getNet]
   }
 
-  # the rtl ties the port low until the chain is stitched
+  # the rtl ties the port low until the chain is stitched, through a buffer
+  # that keeps the port's name, so the cells are removed back to the tie
   set output [$block findBTerm "scan_out\[$port\]"]
-  set tied [$output getNet]
+  set net [$output getNet]
   $output disconnect
   $output connect $source
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-    set driver [[lindex [$tied getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $tied
-    }
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set iterm [lindex [$net getITerms] 0]
+    if {![$iterm isOutputSignal]} break
+    set driver [$iterm getInst]
+    set input [$driver findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
   }
   utl::report "chain $port: [llength $strip] flops"
 }
 buffer_scan_enable $scan_enable_fanout $scan_enable_buffer
+
+# one tie cell beside each constant input: one cell had tied the lane number
+# of several slices and had 640 ps of slew (run top-signoff-1)
+foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [get_lib_cells $cell] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

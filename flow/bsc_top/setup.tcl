@@ -73,7 +73,8 @@ set dont_use $dont_use_cells
 set min_layer M2
 set max_layer M7
 set min_clock_layer M6
-set setup_margin 0
+# extraction read 11 ps worse than the global-route estimate (run top-signoff-1)
+set setup_margin 20
 set hold_margin 10
 set hold_buffer_limit 30
 set routing_adjustment 0.25
