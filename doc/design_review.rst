@@ -42,7 +42,7 @@ The plan was reviewed before design work by working concrete cases through it (R
      - medium
      - The flow SDC leaves ``test_mode`` and ``scan_en`` free. Only the sign-off SDCs hold them.
      - ``constraints/bsc_slice_flow.sdc``, ``constraints/bsc_top_flow.sdc``; shift-mode hold in ``signoff run`` at FF on both levels
-     - open: the shift paths are timed, and miss hold at FF by 12.9 ps inside the accumulator rings (run slice-signoff-1)
+     - passes on the slice: shift hold at FF +6.8 ps (run slice-signoff-5); the top's shift run is in run top-signoff-1
    * - R6
      - A 150 x 130 um slice with the history pair side by side left two core pockets of 47 x 23 um behind one 7 um channel.
      - medium
@@ -72,19 +72,19 @@ The plan was reviewed before design work by working concrete cases through it (R
      - high
      - None needed in the constraints, which already count port delays from the mean clock arrival at the registers once the tree is built. The plan now says so.
      - ``constraints/bsc_slice_common.sdc``; ``signoff run`` clocks and slack on the slice; every boundary path's hold in ``checks/flat_timing.tcl``
-     - STATE_T1
+     - passes: 3,216 boundary paths in func, worst hold 34.3 ps at FF and 86.4 ps at SS, none negative (run flat-1)
    * - T2
      - The slice's leaf drivers carry 12 flops, 15 flops or one macro pin, so equal depth does not give equal arrival, and feeding a late fakeram one level higher moves it by a whole stage.
      - medium
      - The clock stage measures every sink after the tree and reports insertion and skew, and the plan states the depths as they are. With the north macros mirrored no fakeram is fed higher.
      - ``flow/bsc_slice/clock.tcl`` report; ``signoff run`` clocks on the slice
-     - STATE_T2
+     - passes: 18.0 ps of skew and 175 ps of latency at SS, extracted, and no fakeram fed higher (run slice-signoff-5)
    * - T4
      - If the slices entered the top's drop analysis as abstracts without current, the 2.5% would be checked against the spine's current alone.
      - medium
      - The command adds each slice's power from its own run to its instance. The plan says so.
      - ``signoff run`` power and ir on the top
-     - STATE_T4
+     - the fault held: without the slice's GDS in its configuration the command counted 0 W at each slice (run top-signoff-1). With it, each slice counts 46.4 mW, but the drop is reported at one node per slice and stays open (run top-signoff-2)
    * - T5
      - The plan's list of H-tree buffers added up to 25, not 28.
      - low

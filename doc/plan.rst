@@ -137,7 +137,7 @@ One clock ``clk`` at 1.0 GHz enters at the middle of the north edge. A generated
 
 The generator is flow/htree.py. It reads the die, the ``clk`` pin and the eight slice clock pins from the placed database and writes the tree as plain OpenROAD commands: a root below the pin, two repeaters down the trunk to a centre buffer, a split up and down through one repeater each to two branch nodes, a second split to one buffer at the height of each row's clock pins, and two leaves at each tap, 28 buffers in all. No wire between buffers is longer than 120 um, and the trunk is routed on M6 and M7 only. The spine's registers hang on the leaf of the nearest tap and get their local trees from the tree builder. Delay buffers between each spine leaf and its local tree bring the spine's registers toward the middle of the slice's clock latency, so that boundary paths have hold and setup margin in both directions, and stop 20 ps short of the 595 ps limit. With placement parasitics at SS the taps arrive at 291 ps within 0.3 ps (run top-cts-1).
 
-The slice builds its own tree in flow/bsc_slice/clock.tcl rather than with the tree builder, which had put its branch points into the bank rows, where the legalizer moved them to the west strip and left branches of different depth. Every clock gate is copied once for each group of at most 12 of its registers, split by location into groups of equal size, and the registers on the free clock get one BUFx8 leaf buffer for each group of at most 15. Each fakeram gets a BUFx16f at the band end of its pin channel. Above these leaf drivers the script builds four levels of BUFx12, each splitting its group in four by location, and a BUFx16f root at the clock pin drives the trunk to the top node. Every flop and macro sits below the root, the four tree levels and its leaf driver. The leaf drivers carry different loads (12 flops, 15 flops or one macro pin), so equal depth does not by itself give equal delay. The stage therefore measures the arrival at every sink after the tree, feeds a fakeram that arrives more than 15 ps after the registers' mean one level higher, and warns when insertion or skew is over its budget. With the north macros mirrored no fakeram needs it.
+The slice builds its own tree in flow/bsc_slice/clock.tcl rather than with the tree builder, which had put its branch points into the bank rows, where the legalizer moved them to the west strip and left branches of different depth. Every clock gate is copied once for each group of at most 12 of its registers, split by location into groups of equal size, and the registers on the free clock get one BUFx8 leaf buffer for each group of at most 15. Each fakeram gets a BUFx16f at the band end of its pin channel. Above these leaf drivers the script builds four levels of BUFx12, each splitting its group in four by location, and a BUFx16f root at the clock pin drives the trunk to the top node. Every flop and macro sits below the root, the four tree levels and its leaf driver. The leaf drivers carry different loads (12 flops, 15 flops or one macro pin), so equal depth does not by itself give equal delay. The stage therefore measures the arrival at every sink after the tree, feeds a fakeram that arrives more than 15 ps after the registers' mean one level higher, and warns when insertion or skew is over its budget. With the north macros mirrored no fakeram needs it. Extracted at SS, the slice's tree reaches its flops and macros 175 ps after the slice's clock pin with 18 ps of skew (run slice-signoff-5). Over both levels the taps arrive at 273.3 to 278.3 ps, the latest flop or macro at 473.0 ps, and the skew is 73.4 ps (run flat-1).
 
 A boundary path launches in a slice and captures in the spine beside it, or the reverse. Both clocks share the H-tree down to the tap, so only the slice's tree and the spine's local tree are uncommon. At 5% OCV on about 240 ps each this is about 24 ps, and with the 8 ps hold uncertainty a boundary path needs about 32 ps of hold margin.
 
@@ -189,7 +189,7 @@ Each slice has M1 and M2 rails under its rows and M5 straps of 0.12 um every 5.4
 
 The supply comes from a bump array on M9, which is an integration assumption of this block. Each rail has bumps on a 40 um grid, the VDD and VSS grids are 10 um apart in x and 20 um in y, and each pad is 16 um across. Every bump stands on an M9 strap of its own rail, so no redistribution layer is needed. The die holds 108 VDD and 102 VSS bumps. Sign-off takes each pad as three source points along the strap below it, 6 um apart. The floorplan script writes the points from the straps it has built and stops when the sign-off configuration holds others.
 
-The static drop limit of 3% of the supply is shared between the levels, because a slice cell sees the top's drop to the slice's straps plus the slice's own drop below them. The slice gets 0.5%, since no cell is more than 2.7 um from an M5 strap and the rails carry only the current of a short row segment. The top gets 2.5%, since it carries the whole die's current from the bumps down five metal layers. The top's drop analysis adds each slice's power from the slice's own sign-off run to its instance, so the slices' current flows through the top grid.
+The static drop limit of 3% of the supply is shared between the levels, because a slice cell sees the top's drop to the slice's straps plus the slice's own drop below them. The slice gets 0.5%, since no cell is more than 2.7 um from an M5 strap and the rails carry only the current of a short row segment. The top gets 2.5%, since it carries the whole die's current from the bumps down five metal layers. The top's drop analysis adds each slice's power from the slice's own sign-off run to its instance, so the slices' current flows through the top grid. The slice's own drop is 0.40% (run slice-signoff-5). The top's figure is still open, because the sign-off command feeds each slice's 73.6 mA into the grid at a single node (runs top-signoff-2 and ir-exp-1).
 
 Sizing
 ------

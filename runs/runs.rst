@@ -193,3 +193,69 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - 27,559 placed
      - 3,973
      - slice_signoff_2.rst
+   * - top-route-2
+     - top
+     - routing and GDS on the signed-off slice's views
+     - +5.0 (global route)
+     - 0
+     - +8.9 (global route)
+     - 0
+     - 0
+     - 29,110
+     - 4,229
+     - top_signoff_1.rst
+   * - top-signoff-1
+     - top
+     - full sign-off
+     - -10.7
+     - -10.7
+     - +0.2
+     - 0
+     - 0 (346 windows)
+     - 29,110
+     - 4,229
+     - top_signoff_1.rst
+   * - top-route-3
+     - top
+     - routing and GDS with the fixes of top-signoff-1
+     - -91.8 (global route)
+     - -153 (global route)
+     - +7.0 (global route)
+     - 0
+     - \-
+     - 30,657
+     - 4,311
+     - top_signoff_2.rst
+   * - top-signoff-2
+     - top
+     - full sign-off
+     - -105.8
+     - -1,254
+     - +6.3
+     - 0
+     - 2 (one spot)
+     - 30,657
+     - 4,311
+     - top_signoff_2.rst
+   * - flat-1
+     - both
+     - flat timing and clock figures on the extracted top-signoff-2 and slice-signoff-5 (checks/)
+     - -105.8
+     - -1,254
+     - +6.3
+     - \-
+     - \-
+     - 251,129 flat
+     - 36,097 flat
+     - top_signoff_2.rst
+   * - ir-exp-1
+     - top
+     - power and drop on a copy of top-route-3 with the slice's M1 and M2 pin shapes removed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top_signoff_2.rst

@@ -1,8 +1,8 @@
-top_out = build/bsc_top
+top_out ?= build/bsc_top
 slice_out = build/bsc_slice
 TOP_THREADS ?= 6
 PYTHON_EXE ?= python3
-top_openroad = THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+top_openroad = TOP_BUILD=$(top_out) THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
 
 top_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 top_common = flow/platform.tcl flow/bsc_top/setup.tcl
