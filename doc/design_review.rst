@@ -42,7 +42,7 @@ The plan was reviewed before design work by working concrete cases through it (R
      - medium
      - The flow SDC leaves ``test_mode`` and ``scan_en`` free. Only the sign-off SDCs hold them.
      - ``constraints/bsc_slice_flow.sdc``, ``constraints/bsc_top_flow.sdc``; shift-mode hold in ``signoff run`` at FF on both levels
-     - passes on the slice: shift hold at FF +6.8 ps (run slice-signoff-5); the top's shift run is in run top-signoff-1
+     - passes: shift hold at FF +6.8 ps on the slice (run slice-signoff-5) and +6.3 ps on the top and in flat timing (runs top-signoff-2, flat-1)
    * - R6
      - A 150 x 130 um slice with the history pair side by side left two core pockets of 47 x 23 um behind one 7 um channel.
      - medium

@@ -259,3 +259,25 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - top_signoff_2.rst
+   * - ci-clean-clone-2
+     - both
+     - make ci from a clean clone with an empty environment after the slice sign-off and the top's runs (8.8 minutes)
+     - 0 (slice)
+     - 0 (slice)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - this table
+   * - top-exp-1
+     - top
+     - routing without the flow SDC's slew and fanout limits; sign-off of slack, clocks and electrical only
+     - -12.0
+     - -40
+     - +6.5
+     - 0
+     - \-
+     - \-
+     - \-
+     - top_slew_limits.rst

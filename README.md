@@ -35,7 +35,7 @@ Closed: the specification, interface manual and review table; the reference mode
 
 Open, each in signoff/pending with its figure (the burn-down list of the top, runs top-signoff-2 and flat-1):
 
-- setup at SS, -105.8 ps on 85 endpoints of lane pipe 6's control decode, where global-route repair under the flow SDC's 250 ps slew limit strung a repeater chain 110 um down the spine and back;
+- setup at SS, -105.8 ps on 85 endpoints of lane pipe 6's control decode, where global-route repair under the flow SDC's 250 ps slew limit strung a repeater chain 110 um down the spine and back. Without those limits the miss is 12.0 ps on 12 endpoints, but 138 pins miss the slew limit (run top-exp-1, runs/top_slew_limits.rst), so the remaining misses need an ECO on extracted parasitics;
 - slew over 320 ps on 17 spine pins at SS and one output 0.4 fF over its capacitance limit;
 - clock pin slew at TT of 114.7 ps against 60 ps on 9 registers of slice 6's return port;
 - one spot of M4 spacing between VDD and a signal in the north band, found by the command's router check and by the DRC deck (M4.S.1, 2 markers);
