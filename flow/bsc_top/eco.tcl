@@ -14,6 +14,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set block [ord::get_db_block]
 
+# placement estimates first, so that nets the repair adds or changes get a
+# wire model, while the extraction below stands for every other net. without
+# them repair judged its own buffers with no wire at all (EST-0027, run top-eco-7).
+estimate_parasitics -placement
 read_spef -corner slow $build_dir/5_3_eco_${round}_before.spef
 read_spef -corner fast $build_dir/5_3_eco_${round}_before.spef
 
@@ -41,6 +45,56 @@ foreach mode {func shift} {
   read_sdc constraints/bsc_top_$mode.sdc
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 }
+
+# far loads of a long wire
+# repair_design sizes the driver of a net whose slew comes from the wire's own
+# resistance, which leaves the far load over the limit (place10472/A after
+# every round, run top-eco-7). a buffer halfway to those loads splits the
+# wire. nets whose late loads lie apart, such as test_mode to the slices, are
+# left to the repair above.
+read_sdc $sdc_flow
+set_max_transition 288 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set far {}
+foreach line [split $violators \n] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+      dict lappend far [[$iterm getNet] getName] $iterm
+    }
+  }
+}
+set units [$block getDbUnitsPerMicron]
+set split 0
+dict for {name loads} $far {
+  set net [$block findNet $name]
+  lassign [[$net getFirstOutput] getAvgXY] ok x0 y0
+  set xs {}
+  set ys {}
+  set pins {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+  set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $x0) / 2.0}]
+  set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $y0) / 2.0}]
+  set length [expr {(abs($x - $x0) + abs($y - $y0)) * 2.0 / $units}]
+  if {$spread > 20 || $length < 40} {
+    utl::report "eco: $name left to repair, [llength $pins] late loads over $spread um, $length um from the driver"
+    continue
+  }
+  incr split
+  set net_option [expr {[llength $pins] > 1 ? [list -net [get_nets $name]] : {}}]
+  insert_buffer {*}$net_option -load_pins [get_pins $pins] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name eco${round}_wire_$split -net_name eco${round}_wire_net_$split
+  utl::report "eco: $name split halfway to $pins, $length um from the driver"
+}
+
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
