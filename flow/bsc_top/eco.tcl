@@ -95,7 +95,16 @@ dict for {name loads} $far {
   utl::report "eco: $name split halfway to $pins, $length um from the driver"
 }
 
+# a cell resized in place grows over its neighbour (five overlaps after two
+# rounds, run closure-2), so resized cells are free to move
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+check_placement -verbose
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
