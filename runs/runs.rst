@@ -457,3 +457,91 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - this table
+   * - tools-retry-1
+     - top
+     - signoff 1.6d, --only ir,lvs on closure-1's database: drop 8.0629% VDD and 8.304% VSS, wells 2152 n-wells without a tap, unchanged from run closure-1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - this table
+   * - eco-est-1
+     - top
+     - repair of top-eco-7 again with placement estimates under the extraction, no database written: no EST-0027, 12 slew nets repaired, place10472/A left at 330.7 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top_eco.rst
+   * - eco-est-2
+     - top
+     - as eco-est-1 with the halfway buffers: 7 long nets split, test_mode left to repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top_eco.rst
+   * - closure-2
+     - both
+     - make signoff on a clean clone of bb12843: two ECO rounds, -31.8 ps to +12.1 ps and 59 to 0 slew misses in the ECO's extraction; stopped at the final stage on 5 overlaps of resized cells (DPL-0033)
+     - +12.1
+     - 0
+     - +8.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - closure_2.rst
+   * - ci-clean-clone-5
+     - both
+     - make ci from a clean clone of bb12843 with an empty environment (10.0 minutes)
+     - 0 (slice)
+     - 0 (slice)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - this table
+   * - top-budget-1
+     - top
+     - scratch top on the signed-off slice with a budget view for placement, tree and global route: -43.5 ps on the budget view at global route, -39.9 ps on the real views after two ECO rounds; stopped at the final stage (DPL-0033)
+     - -39.9
+     - -154.4
+     - +8.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - top_budget.rst
+   * - top-budget-2
+     - top
+     - as top-budget-1 with own delayed leaves for the lane port registers: -20.6 ps on the budget view at global route, +2.4 ps on the real views after two ECO rounds, not signed off
+     - +2.4
+     - 0
+     - +8.9
+     - 0
+     - \-
+     - \-
+     - \-
+     - top_budget.rst
+   * - closure-3
+     - both
+     - make signoff on a clean clone of 0149dae (3 hours): slice SIGNOFF PASS; top setup and hold met, 3 slew misses, the two tool rows and a stale pending row; flat timing fails on the slice budgets
+     - +6.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 30,612 (spine)
+     - 4,301
+     - closure_3.rst

@@ -53,3 +53,24 @@ A third round on the database of run top-eco-6, with slew repaired under the flo
    fail slew/func/SS: 3 pins over; worst _34596_/A1 0.3494 ns (at most 0.32), place10472/A 0.3307 ns (at most 0.32)
 
 Two of them, _34596_/A1 and _34594_/A, are driven by wire17052, a buffer that the same round inserted, whose net had no parasitics during repair (EST-0027, wire load models), so its slew was judged too low. The third, place10472/A, has missed by 9 to 11 ps after every round, and its cause was not found. Not run on rounds 6 and 7: every check of the command but slack, electrical and clocks, and the project's checks.
+
+Parasitics of the repair's own buffers
+--------------------------------------
+
+Run eco-est-1 repeated the repair of run top-eco-7 on its database and extraction, without writing a database, to find why its slew misses survived. With only the extraction read, OpenROAD's repair has no parasitics source of its own, so every net that it adds or changes is judged with no wire at all:
+
+.. code-block:: text
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+With ``estimate_parasitics -placement`` run ahead of ``read_spef``, the warning went, the extracted slews still stood for the untouched nets (place10472/A read 330.7 ps before the repair, as in sign-off), and the repair's own nets got a placement estimate. The two misses on wire17052 were then fixed. place10472/A was not: its net is a BUFx6f driving 139 um of wire (4.9 kohm and 31.5 fF in the extraction) to one far load, and the repair's buffering model, built from the placement estimate, finds no slew miss there. Sizing the driver does not help against the wire's own resistance, which is why the pin missed by 9 to 11 ps after every round.
+
+The ECO stage now runs the placement estimate first and, after the repair, puts a BUFx4f halfway along every net whose far loads stay over 288 ps (90% of the limit) and lie within 20 um of each other. In the same trial (run eco-est-2) that split seven nets, place10472/A and two slice ``scan_en`` pins among them, and left ``test_mode`` to the repair, whose six slice loads lie 371 um apart:
+
+.. code-block:: text
+
+   eco: net4745 left to repair, 6 late loads over 371 um, 342.643 um from the driver
+   eco: net10473 split halfway to place10472/A, 139.426 um from the driver
+   eco: scan_enable_0_10 split halfway to u_slice_4/scan_en, 161.34 um from the driver
+
+A first form that buffered each far load on its own also split ``test_mode``, and the estimate of the split net then read 638 ps at the new buffer's input and 520 ps at u_slice_6/test_mode, so nets whose late loads lie apart are left alone. Any net whose pins the session changes gets the placement estimate, which is pessimistic on long nets (``test_mode`` read up to 960 ps at the end of the trial against under 320 ps extracted); the reroute and extraction after the stage decide. The effect on the routed result is measured in the next whole run.

@@ -1,0 +1,47 @@
+Slice port budgets closed at the top
+====================================
+
+Run closure-1 exceeded four of the slice's port budgets on the spine side (in_ready 329.0 ps, rst_n 244.7, section_ready 166.9 and in_* 157.3 against 150 ps at SS), while every flat path through those pins met setup. The flat path of u_slice_2/in_ready shows the cause. The top was timed on the slice's real view, in which that path had 314 ps of slack, so the repair never touched it, and in_ready reached the 67 load enables of lane 2's port register through a NOR2x1 with 31 loads (91.6 ps, 203 ps of slew) and a BUFx2 with 39 (110.8 ps):
+
+.. code-block:: text
+
+    31   19.9  203.3   91.6  870.5 ^ _30303_/Y (NOR2x1_ASAP7_75t_SL)
+    39   26.1  166.0  110.8  982.9 ^ place10064/Y (BUFx2_ASAP7_75t_L)
+                              314.1   slack (MET)
+
+Two scratch top runs on the signed-off slice tried to close the spine side to the budgets. Neither is part of the flow, and neither reached the sign-off command.
+
+Run top-budget-1 gave placement, the tree and global routing a slow view of the slice in which every functional input must arrive by 150 ps after the slice registers' late clock arrival (the view's latest clock tree path, 177.4 ps) and every functional output is driven until 150 ps before the next edge. The setup arcs became 642.6 ps and the clock-to-output arcs 949.9 ps (997.4 ps before the 5% late derate). The test ports and the fast view kept their real arcs, and the ECO stage and the views kept the real slow view. Repair then built the in_ready path from a NOR2x2 and three BUFx6f and BUFx12f buffers, about 130 ps, but global routing still read -43.5 ps on 536 endpoints, every one a bit of a port register behind in_ready:
+
+.. code-block:: text
+
+   1012.23 1323.58 ^ u_slice_7/in_ready (bsc_slice)
+     22.32 1345.90 v _36585_/Y (NOR2x2_ASAP7_75t_SL)
+     ...
+    -43.51   slack (VIOLATED)
+
+The capturing registers were clocked 69 ps before the slice registers' late arrival (419 ps against 311 plus 177), since the spine's partitions are balanced to the middle of the slice's tree and the lane port registers sit early in their partition. With the repair held by these endpoints, lane 6's and 7's ready paths into the symbol table were left at -61.1 ps after routing, and two ECO rounds brought the top only to -39.9 ps on the sign-off views (0 slew misses). The final stage then stopped on the resized-cell overlaps of run closure-2.
+
+Run top-budget-2 added leaves of their own for the registers that drive each slice's lane inputs (68 a lane, in five BUFx8 leaves under a BUFx12), delayed by BUFx2 stages until their mean arrival reached the slice registers' late arrival plus 20 ps. After the tree the setup miss on the budget view fell from -43.8 ps (tns -14,979 ps) to -13.0 ps (tns -1,437 ps), and the worst endpoints moved to the lane inputs of slice 4, whose port registers overshot their target by 20.8 ps with the last 25 ps delay stage:
+
+.. code-block:: text
+
+   lane port registers, SS (ps): registers, leaves, target mean, mean before and after their leaves, latest after
+     u_slice_4      68  5   468.8   446.4   489.6   523.3  4 buffers
+   after repair, slow max slack: -13.0 ps, tns -1437.3 ps
+
+At global routing it read -20.6 ps (tns -2,301 ps), and on the sign-off views the ECO rounds took the top from -45.8 ps (a symbol table to control decode path in the north band) to -1.9 ps and then +2.4 ps, with no slew miss in the ECO's own extraction.
+
+=============================================== ============ ============= =============
+figure                                          closure-2    top-budget-1  top-budget-2
+=============================================== ============ ============= =============
+slice view for placement, tree, global route    real         budget        budget
+own leaves for the lane port registers          no           no            yes
+setup after the tree, budget view (ps)          \-           -43.8         -13.0
+setup at global route (ps), tns                 +26.1, 0     -43.5, -11584 -20.6, -2301
+top setup on the real views before the ECO (ps) -31.8        -61.1         -45.8
+after the first ECO round (ps)                  +2.0         -41.8         -1.9
+after the second ECO round (ps)                 +12.1        -39.9         +2.4
+=============================================== ============ ============= =============
+
+Not measured: the budgets themselves in flat timing, since neither run reached sign-off's extraction. The port leaves move every lane input's launch later by the same amount as in_ready's capture, so the two budgets trade against each other, and the 25 ps delay stages are too coarse to place the registers between them (slice 4 overshot by 20.8 ps).
