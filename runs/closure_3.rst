@@ -57,4 +57,4 @@ The project's checks passed scan shift through all 36 chains, the four-state res
 
 At FF the flat hold is +6.8 ps inside a slice and every boundary path meets hold with at least 32.2 ps, in both modes. The budget misses and their cause are in runs/top_budget.rst.
 
-Not run in closure-3: ``make views`` and ``signoff run --release`` of either level.
+With the stale row removed, the top's slack, electrical, ir, lvs and record checks were run again on the same database (run top-pending-1): slack passes, and electrical, ir, lvs and record are open on their pending rows, so no item of the top fails outside the pending list. ``make views`` then built the top's LEF, Liberty and SPEF at SS, TT and FF and the SDC of each mode from the same checkout in 137 s (run views-2). Not run on closure-3: ``signoff run --release`` of either level.

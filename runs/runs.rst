@@ -545,3 +545,36 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - 30,612 (spine)
      - 4,301
      - closure_3.rst
+   * - top-pending-1
+     - top
+     - signoff run --only slack,electrical,ir,lvs,record on closure-3's database with the updated pending rows: slack passes (30 of 30), electrical, ir, lvs and record open, no item fails
+     - +6.1
+     - 0
+     - +9.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - this table
+   * - views-2
+     - both
+     - make views from the clean checkout of closure-3 (commit 0149dae): every stage up to date, the top's LEF, Liberty and SPEF at SS, TT and FF and the SDC of each mode written in 137 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - this table
+   * - ci-clean-clone-6
+     - both
+     - make ci from a clean clone of 95b8b10 with an empty environment (9.4 minutes)
+     - 0 (slice)
+     - 0 (slice)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - this table

@@ -36,7 +36,7 @@ Figures rest on the fakerams' typical-only Liberty wherever SRAM timing enters, 
 
 ## Signed off and open
 
-Signed off: the slice, with SIGNOFF PASS in every check, and with `--release` on the same layout. At the top the command passes lock, size, structure, coverage, bench, design, equiv, crossings, mutants, placement, grid, parasitics, corners, gatesim, macros, power, constrained, exceptions, clocks, sdc, rtl, routing, drc, levels and goals (run closure-3). Its slack check failed there only because the pending row of the old setup miss no longer held, and the row is removed. Scan shift through all 36 chains (43,049 flops) and the four-state reset simulation on RTL and netlists pass.
+Signed off: the slice, with SIGNOFF PASS in every check, and with `--release` on the same layout. At the top the command passes lock, size, structure, coverage, bench, design, equiv, crossings, mutants, placement, grid, parasitics, corners, gatesim, macros, power, constrained, exceptions, clocks, sdc, rtl, routing, drc, levels and goals (run closure-3). Its slack check failed there only because the pending row of the old setup miss no longer held. With that row removed, slack passes and every other item that fails is on the pending list (run top-pending-1). Scan shift through all 36 chains (43,049 flops) and the four-state reset simulation on RTL and netlists pass.
 
 Open at the top, each in signoff/pending:
 
