@@ -470,6 +470,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# lane skid registers
+# each lane's ready runs in one cycle from its skid register beside the slice
+# to the north band, about 570 um on lane 6, and missed setup by 21.4 ps with
+# that register clocked 49 ps after its partition's mean, while the register's
+# own input had 532 ps to spare (run closure-5). it hangs on the input net of
+# its leaf, one buffer earlier.
+set skid_moves {}
+foreach cell [get_cells -quiet u_lane_pipe_*.port_skid_valid*] {
+  set inst [sta::sta_to_db_inst $cell]
+  set clock_pin [$inst findITerm CLK]
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  if {![string match clkbuf_* [$leaf getName]]} {
+    error "[$inst getName]: clocked by [$leaf getName], not a leaf of the tree builder"
+  }
+  set upper [[$leaf findITerm A] getNet]
+  sta::worst_slack_cmd max
+  set before [clock_arrival [$inst getName]/CLK slow max]
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lappend skid_moves [list [$inst getName] [$leaf getName] $before [clock_arrival [$inst getName]/CLK slow max]]
+}
+
 # supplies first: global_connect passes over dont_touch cells
 global_connect
 
@@ -532,6 +556,12 @@ lappend report "lane port registers, SS (ps): registers, leaves, target mean, me
 foreach item $port_balance {
   lassign $item slice registers leaves target before after latest stages root
   lappend report [format "  %-10s %4d %2d %7.1f %7.1f %7.1f %7.1f  %d buffers, root %s" $slice $registers $leaves $target $before $after $latest $stages $root]
+}
+
+lappend report "lane skid registers, SS, late (ps): leaf passed over, arrival before and after"
+foreach item $skid_moves {
+  lassign $item name leaf before after
+  lappend report [format "  %-40s %-34s %7.1f %7.1f" $name $leaf $before $after]
 }
 
 set latencies [register_latencies slow]
