@@ -470,48 +470,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# lane skid registers
-# each lane's ready runs in one cycle from its skid register beside the slice
-# to the north band. the two of the lowest row, about 570 um long, had -3.0 and
-# -9.5 ps here and ended at -21.4 and 6.6 ps after the ECO, while lanes 4 and
-# 5 had 72.3 and 94.5 ps here and ended at 47.4 and 68.0 ps (run closure-5). a
-# skid register whose ready path has less than skid_threshold here hangs on the
-# input net of its leaf, 20 to 40 ps earlier. it also captures the slice's
-# in_ready, which loses the same time from its budget, so the others stay (run
-# top-skid-clock-1).
-set skid_threshold 50
-set skid_moves {}
-foreach cell [get_cells -quiet u_lane_pipe_*.port_skid_valid*] {
-  set inst [sta::sta_to_db_inst $cell]
-  set name [$inst getName]
-  set clock_pin [$inst findITerm CLK]
-  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
-  if {![string match clkbuf_* [$leaf getName]]} {
-    error "$name: clocked by [$leaf getName], not a leaf of the tree builder"
-  }
-  # each search frees the paths of the one before
-  set ready [find_timing_paths -from [get_pins $name/CLK] -path_delay max -group_path_count 1]
-  if {[llength $ready] != 1} {
-    error "$name: no timed ready path"
-  }
-  set ready_slack [get_property [lindex $ready 0] slack]
-  set capture [find_timing_paths -to [get_pins $name/D] -path_delay max -group_path_count 1]
-  if {[llength $capture] != 1} {
-    error "$name: no timed capture path"
-  }
-  set capture_slack [get_property [lindex $capture 0] slack]
-  set before [clock_arrival $name/CLK slow max]
-  set after $before
-  if {$ready_slack < $skid_threshold} {
-    $clock_pin disconnect
-    $clock_pin connect [[$leaf findITerm A] getNet]
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set after [clock_arrival $name/CLK slow max]
-  }
-  lappend skid_moves [list $name [$leaf getName] $ready_slack $capture_slack $before $after]
-}
-
 # supplies first: global_connect passes over dont_touch cells
 global_connect
 
@@ -574,12 +532,6 @@ lappend report "lane port registers, SS (ps): registers, leaves, target mean, me
 foreach item $port_balance {
   lassign $item slice registers leaves target before after latest stages root
   lappend report [format "  %-10s %4d %2d %7.1f %7.1f %7.1f %7.1f  %d buffers, root %s" $slice $registers $leaves $target $before $after $latest $stages $root]
-}
-
-lappend report "lane skid registers, SS: ready and in_ready slack before the move, late arrival before and after (ps)"
-foreach item $skid_moves {
-  lassign $item name leaf ready_slack capture_slack before after
-  lappend report [format "  %-40s %-34s %7.1f %7.1f %7.1f %7.1f" $name $leaf $ready_slack $capture_slack $before $after]
 }
 
 set latencies [register_latencies slow]
