@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it (R1 to R7). A second reading of the plan against the requirements added S1 and S2. The mirrored north macros, the slice's own clock tree and the power grid on M8 and M9 were reviewed in the same way once they were planned (T1 to T6). A claim from that review that the 256x128 view is 67.2 um tall did not hold for the installed LEF, which is 16.72 x 84 um. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The state column says whether that test or run has been seen to pass on the design as it stands, and names the run in the run table (runs/runs.rst).
+The plan was reviewed before design work by working concrete cases through it (R1 to R7). A second reading of the plan against the requirements added S1 and S2. The mirrored north macros, the slice's own clock tree and the power grid on M8 and M9 were reviewed in the same way once they were planned (T1 to T6). A claim from that review that the 256x128 view is 67.2 um tall did not hold for the installed LEF, which is 16.72 x 84 um. The lane pipe's ready structure changed after the top's sign-off runs and was reviewed in the same way (U1, U2). Worked through and found sound there: rows leave reset from north to south, and a single row register's ready includes its own reset and the ready below it, so no word enters a register in reset; a pair takes a word in every cycle in which its ready is high, so a lane still moves one word a cycle; and one group separates two symbol-start words, so at most one start word lies between the symbol table's take at the head and its release at the port register. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The state column says whether that test or run has been seen to pass on the design as it stands, and names the run in the run table (runs/runs.rst).
 
 .. list-table::
    :header-rows: 1
@@ -97,4 +97,15 @@ The plan was reviewed before design work by working concrete cases through it (R
      - The north macros start one 0.048 um step lower, where the mirrored pins meet the tracks, and the floorplan check holds every macro pin on an M4 track.
      - ``tests/check_floorplan.tcl`` in CI
      - passes on the placed slice; fails on a copy with one macro moved by 0.024 um (139 pins off track)
-
+   * - U1
+     - Lane 6, a word held at the port register beside slice 6. The port register's ready moved every row register and the head of the lane in one cycle, about 570 um up the spine, and missed setup at SS by 21.4 ps after the top's ECO (run closure-5).
+     - high
+     - Every second row register counted from the north is a skid pair with its own registered ready, so no ready runs further than two slice rows.
+     - top bench ``backpressure``, ``stalls``, ``lane0_stall``, ``reset`` and ``minreset``; top sign-off ``slack``
+     - bench passes; setup at SS met after the first ECO round, +0.9 ps against -38.7 ps in closure-6 (run lane-ready-1). No whole sign-off run has been made of it yet
+   * - U2
+     - A skid pair on every row register took the spine to 6,481 flops, and four chains of 1,621, over the 1,600 of the plan.
+     - medium
+     - A pair on every second row register only: 5,935 flops, chains of 1,484.
+     - the top placement stage, which stops when a chain would exceed 1,600 flops
+     - the stage stopped on the first form and passes on the second (run lane-ready-1)

@@ -110,58 +110,20 @@ module bsc_lane_pipe #(
     end
   end
 
-  // one register per row crossed, all moved by the port register's ready
-  // that ready is a register beside the slice, and its net runs up to the north band
+  // port skid register beside the slice
   logic [66:0] port_input;
   logic        port_input_valid;
-
-  if (ROW == 0) begin : g_near
-    assign port_input = {head_start, short_group, head_last, head_data};
-    assign port_input_valid = pass;
-  end else begin : g_far
-    logic [66:0]    row_word [ROW];
-    logic [ROW-1:0] row_valid;
-
-    always_ff @(posedge clk) begin
-      if (!row_rst_n[0]) begin
-        row_valid[0] <= 1'b0;
-      end else if (advance) begin
-        row_valid[0] <= pass;
-      end
-
-      for (int row = 1; row < ROW; row++) begin
-        if (!row_rst_n[row]) begin
-          row_valid[row] <= 1'b0;
-        end else if (advance) begin
-          row_valid[row] <= row_valid[row-1];
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        row_word[0] <= {head_start, short_group, head_last, head_data};
-        for (int row = 1; row < ROW; row++) begin
-          row_word[row] <= row_word[row-1];
-        end
-      end
-    end
-
-    assign port_input = row_word[ROW-1];
-    assign port_input_valid = row_valid[ROW-1];
-  end
-
-  // port skid register beside the slice
   logic [66:0] port_word;
   logic [66:0] port_skid;
   logic        port_valid;
   logic        port_skid_valid;
+  logic        port_ready;
   logic        port_push;
   logic        port_rst_n;
 
   assign port_rst_n = row_rst_n[ROW];
-  assign advance = port_rst_n && !port_skid_valid;
-  assign port_push = advance && port_input_valid;
+  assign port_ready = port_rst_n && !port_skid_valid;
+  assign port_push = port_ready && port_input_valid;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
@@ -182,6 +144,91 @@ module bsc_lane_pipe #(
     if (!port_skid_valid) begin
       port_skid <= port_input;
     end
+  end
+
+  // row registers, every second one a skid pair
+  // a skid pair's ready is its own register, so no ready runs further than
+  // two rows. one ready shared by every row ran from beside slice 6 to the
+  // north band in one cycle and missed setup at the top (run closure-5), and
+  // a pair on every row would take the spine past its four scan chains.
+  if (ROW == 0) begin : g_near
+    assign port_input = {head_start, short_group, head_last, head_data};
+    assign port_input_valid = pass;
+    assign advance = port_ready;
+  end else begin : g_far
+    logic [66:0]    row_word [ROW];
+    logic [ROW-1:0] row_valid;
+    logic [ROW-1:0] row_ready;
+
+    for (genvar row = 0; row < ROW; row++) begin : g_row
+      logic [66:0] stage_input;
+      logic        stage_input_valid;
+      logic        stage_next_ready;
+
+      if (row == 0) begin : g_first
+        assign stage_input = {head_start, short_group, head_last, head_data};
+        assign stage_input_valid = pass;
+      end else begin : g_next
+        assign stage_input = row_word[row-1];
+        assign stage_input_valid = row_valid[row-1];
+      end
+
+      if (row == ROW - 1) begin : g_last
+        assign stage_next_ready = port_ready;
+      end else begin : g_more
+        assign stage_next_ready = row_ready[row+1];
+      end
+
+      if (row % 2 == 1) begin : g_pair
+        logic [66:0] skid_word;
+        logic        skid_valid;
+        logic        push;
+
+        assign row_ready[row] = row_rst_n[row] && !skid_valid;
+        assign push = row_ready[row] && stage_input_valid;
+
+        always_ff @(posedge clk) begin
+          if (!row_rst_n[row]) begin
+            row_valid[row] <= 1'b0;
+            skid_valid <= 1'b0;
+          end else if (stage_next_ready || !row_valid[row]) begin
+            row_valid[row] <= skid_valid || push;
+            skid_valid <= 1'b0;
+          end else if (push) begin
+            skid_valid <= 1'b1;
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (stage_next_ready || !row_valid[row]) begin
+            row_word[row] <= skid_valid ? skid_word : stage_input;
+          end
+          if (!skid_valid) begin
+            skid_word <= stage_input;
+          end
+        end
+      end else begin : g_single
+        assign row_ready[row] = row_rst_n[row] && stage_next_ready;
+
+        always_ff @(posedge clk) begin
+          if (!row_rst_n[row]) begin
+            row_valid[row] <= 1'b0;
+          end else if (stage_next_ready) begin
+            row_valid[row] <= stage_input_valid;
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (stage_next_ready) begin
+            row_word[row] <= stage_input;
+          end
+        end
+      end
+    end
+
+    assign port_input = row_word[ROW-1];
+    assign port_input_valid = row_valid[ROW-1];
+    assign advance = row_ready[0];
   end
 
   // symbol settings, loaded as the start word enters the port register
