@@ -102,7 +102,7 @@ The plan was reviewed before design work by working concrete cases through it (R
      - high
      - Every second row register counted from the north is a skid pair with its own registered ready, so no ready runs further than two slice rows.
      - top bench ``backpressure``, ``stalls``, ``lane0_stall``, ``reset`` and ``minreset``; top sign-off ``slack``
-     - bench passes; setup at SS met after the first ECO round, +0.9 ps against -38.7 ps in closure-6 (run lane-ready-1). No whole sign-off run has been made of it yet
+     - bench passes; setup at SS met after the ECO, +10.1 ps against -20.0 ps in closure-6 (run lane-ready-1). No whole sign-off run has been made of it yet
    * - U2
      - A skid pair on every row register took the spine to 6,481 flops, and four chains of 1,621, over the 1,600 of the plan.
      - medium

@@ -699,3 +699,36 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - top_skid_clock.rst
+   * - top-skid-clock-2
+     - top
+     - tree and global routing on closure-5's placement with the skid register rule at 100 ps (lanes 4 to 7 moved, lanes 4 and 5 by 35.7 and 39.0 ps, as much as their in_ready margin) and at 50 ps (lanes 6 and 7 only)
+     - -4.32
+     - -111.6
+     - +10.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - closure_6.rst
+   * - closure-6
+     - both
+     - make signoff from a clean checkout of 22c7517, lowest row's skid registers one buffer earlier: slice SIGNOFF PASS; top SIGNOFF FAIL on clocks (99.9 ps clock slew at TT on a moved register) and electrical (37 pins after the third ECO round), setup -20.0 ps open; flat timing misses section_ready at slice 5 by 2.7 ps
+     - -20.0
+     - -71.4
+     - +8.6
+     - 0
+     - 0
+     - 31,232
+     - 4,367
+     - closure_6.rst
+   * - lane-ready-1
+     - top
+     - lane pipe with a skid pair on every second row register, from synthesis through the ECO (two rounds) on closure-6's slice; signoff run --only slack,electrical,clocks passes every item but the stale pending row; flat timing misses the in_* budget at slice 2 by 3.4 ps
+     - +10.1
+     - 0
+     - +8.4
+     - 0
+     - \-
+     - 28,306 placed
+     - \-
+     - lane_ready.rst

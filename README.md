@@ -4,7 +4,9 @@ Mazzano-BSC is the uplink beamspace compression engine of a 64T64R radio unit. I
 
 ![routed top: eight slices beside the spine column, lane pins on the north edge, egress on the south edge](runs/pictures/bsc_top_route.png)
 
-This is release 1.0. The figures below come from run closure-5, `make signoff` from a clean checkout of commit f801da5 with an empty build folder (runs/closure_5.rst), unless a row names another run. The design is not signed off. The slice `bsc_slice` is: `signoff run signoff/bsc_slice.toml` gives SIGNOFF PASS on its GDS, and so does `--release` on the same layout (runs closure-5, slice-release-2). The top `bsc_top` is not. It misses setup at SS by 21.4 ps on one lane's ready path that crosses the die inside the spine, and two of its sign-off items are faults of the command (`tool:` rows). Everything else at the top passes, electrical included, and flat timing meets every slice port budget on all eight copies with the slice's constraints as signed off. Each open item is below and in signoff/pending with its figure.
+Release 1.0 is commit 9ebf401. The figures below come from run closure-5, `make signoff` from a clean checkout of commit f801da5 with an empty build folder (runs/closure_5.rst), unless a row names another run. The design is not signed off. The slice `bsc_slice` is: `signoff run signoff/bsc_slice.toml` gives SIGNOFF PASS on its GDS, and so does `--release` on the same layout (runs closure-5, slice-release-2). The top `bsc_top` is not. It misses setup at SS by 21.4 ps on one lane's ready path that crosses the die inside the spine, and two of its sign-off items are faults of the command (`tool:` rows). Everything else at the top passes, electrical included, and flat timing meets every slice port budget on all eight copies with the slice's constraints as signed off. Each open item is below and in signoff/pending with its figure.
+
+Since release 1.0 the lane pipe has changed (doc/plan.rst). A lane's row registers on its way down used to move on one ready from the port register beside its slice, which on the lowest row ran about 570 um to the north band in one cycle. Every second row register is now a skid pair with its own registered ready, so no ready runs further than two slice rows. In run lane-ready-1, which took that RTL from synthesis through the top's ECO, the top met setup at SS after the first ECO round (+0.9 ps, against -38.7 ps in closure-6 at the same point) and ended the second at +10.1 ps with +8.4 ps of hold at FF and no slew or capacitance miss on the flow's own extraction, and the top bench, coverage and mutants pass (runs/lane_ready.rst). No whole `make signoff` has been made of it yet, so the figures below are still closure-5's. Run closure-6 (commit 22c7517), which instead clocked the lowest row's skid registers one buffer earlier, gave SIGNOFF PASS for the slice again, and at the top -20.0 ps of setup, 37 pins over the slew limit after the third ECO round and 99.9 ps of clock slew at TT on a moved register, so that change was taken out of the flow (runs/closure_6.rst).
 
 ## Targets
 
@@ -40,7 +42,7 @@ Signed off: the slice, with SIGNOFF PASS in every check, and with `--release` on
 
 Open at the top, each in signoff/pending:
 
-- setup at SS, -21.4 ps on 34 endpoints (tns -375.5 ps). The worst paths run from lane 6's port skid register beside slice 6, in the lowest row, to the lane's control word enables and the symbol table in the north band, about 570 um up the spine in one cycle. The ECO's three rounds took it from -73.8 to -48.4, -25.1 and -21.4 ps. Each round's repair believed the path mended, because it judges every net it touches on a placement estimate, and the path's long M3 and M5 wires read up to 62 ps slower once extracted. Resistance-aware global routing and splitting the extracted long wires with buffers were tried on closure-5's databases and did not close it (runs grt-res-aware-1, eco-split-1). Closure-3, whose flow timed the slices on their real view, met this path and missed the slice budgets instead. A trial that clocks each lane's skid register one buffer earlier met every ready path before the ECO (lane 6 at +57.4 ps) but cost lanes 0 and 1 their `in_ready` budget, and is not in the flow (run top-skid-clock-1).
+- setup at SS, -21.4 ps on 34 endpoints (tns -375.5 ps). The worst paths run from lane 6's port skid register beside slice 6, in the lowest row, to the lane's control word enables and the symbol table in the north band, about 570 um up the spine in one cycle. The ECO's three rounds took it from -73.8 to -48.4, -25.1 and -21.4 ps. Each round's repair believed the path mended, because it judges every net it touches on a placement estimate, and the path's long M3 and M5 wires read up to 62 ps slower once extracted. Resistance-aware global routing and splitting the extracted long wires with buffers were tried on closure-5's databases and did not close it (runs grt-res-aware-1, eco-split-1). Closure-3, whose flow timed the slices on their real view, met this path and missed the slice budgets instead. A trial that clocks each lane's skid register one buffer earlier met every ready path before the ECO (lane 6 at +57.4 ps) but cost lanes 0 and 1 their `in_ready` budget (run top-skid-clock-1). Moving only the lowest row's in a whole run left -20.0 ps (run closure-6). The lane pipe's skid pairs, above, shorten the path itself: on the final database of trial lane-ready-1 the command's slack, electrical and clocks checks pass (setup +10.1 ps at SS, hold +8.4 ps at FF), so this item has no pending row any more, and the next whole run has to confirm it.
 - the static drop, a fault of the sign-off command (`tool:` row). It feeds each slice's 73.6 mA into the top's grid at a single M1 node beside the slice's clock pin and reads 8.06% on VDD and 8.30% on VSS (runs closure-5 and tools-retry-1), also with the slice's M1 and M2 pin shapes taken out (run ir-exp-1). `make top-ir` (checks/top_ir.py) stands in. It builds each rail's grid from the top's final DEF, from the spine's rails through the M5 to M9 straps and their via arrays, with the kit's extraction rules for metal and its setRC.tcl for cuts, holds the bump points of signoff/bsc_top.toml at the supply, spreads each slice's current from its own sign-off run over the 598 points a rail where the top's vias land on its M5 straps, and puts each spine cell's current from the top's power run on the nearest stack. It reads 1.42% on VDD and 1.29% on VSS at the top, and 1.54% and 1.67% at the slices' straps with the slice's own 0.40% (run closure-5), and fails at 4.11% and 5.03% with every second bump removed (tests/cases/top_ir_half_bumps.toml).
 - the wells item of lvs, a fault of the command (`tool:` row). It reports 2,152 n-wells inside the slice outlines as reaching no tap, while it takes the slice as traced to its pins and not checked inside. Each named well holds seven of the slice's own tap cells, the slice cell in the top's GDS equals the slice's GDS, and the slice passes the same item on that GDS. `make wells` (checks/wells.py) stands in at both levels: it merges each final GDS's n-well layer and fails on any well without n+ tap diffusion. It counts 315 wells and 1,725 taps in the slice and 3,836 wells and 20,782 taps in the top, none untapped (run closure-5).
 - the one-cycle ready paths of the other lanes meet setup, lane 7's with only 6.6 ps and lanes 4 and 5 with 47.4 and 68.0 ps, the rest with more than 200 ps, and the egress merge's return paths with at least 67.4 ps (`make spine-paths`, which fails on lane 6). Lane 7's path crosses the same distance as lane 6's.
