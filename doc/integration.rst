@@ -3,7 +3,7 @@ Integration notes
 
 ``bsc_top`` is the block that chip integration places: the spine, eight hardened slices, the clock H-tree and the power grid, 234.144 x 712.8 um in ASAP7. It takes the spatial transform's eight lanes at its north edge and drives the 128-bit egress to the eCPRI framer at its south edge. The ports and their behaviour are specified in the interface manual. This document gives what the chip needs around the block: the port budgets, the clock entry and its insertion delay, reset, the test modes, power, and the views with the corners that they cover.
 
-Each figure names its run in the run table. The top is not signed off. In its last whole run (closure-5) it misses setup by 21.4 ps at SS on one lane's ready path inside the spine, while every port of the block and every slice port meets its budget in flat timing.
+Each figure names its run in the run table. The top is not signed off. In run closure-5, from which the views below come, it misses setup by 21.4 ps at SS on one lane's ready path inside the spine, while every port of the block and every slice port meets its budget in flat timing. The lane pipe has since been changed to shorten that path, and a trial of it (run lane-ready-1) meets the top's timing but not yet every slice budget. No views have been written from it.
 
 Ports
 -----

@@ -1,7 +1,7 @@
 Sixth closure run, lowest-row skid registers clocked earlier
 ============================================================
 
-Run closure-6 is ``make signoff THREADS=8 TOP_THREADS=6`` on a fresh clone of commit 22c7517 with an empty build folder, in TOTAL_TIME. It differs from closure-5 (commit f801da5) only in the top's clock stage: a lane's port skid register whose one-cycle ready path to the north band has less than 50 ps on the placement estimate after the tree is hung on the input net of its leaf buffer, one buffer earlier. The slice and the top up to placement came out as in closure-5 (the slice's timing views and the top's placement are byte for byte the same).
+Run closure-6 is ``make signoff THREADS=8 TOP_THREADS=6`` on a fresh clone of commit 22c7517 with an empty build folder, in 5 hours 24 minutes, sharing the machine with the lane pipe trial (runs/lane_ready.rst) from the top's placement on. It differs from closure-5 (commit f801da5) only in the top's clock stage: a lane's port skid register whose one-cycle ready path to the north band has less than 50 ps on the placement estimate after the tree is hung on the input net of its leaf buffer, one buffer earlier. The slice and the top up to placement came out as in closure-5 (the slice's timing views and the top's placement are byte for byte the same).
 
 The threshold
 -------------
@@ -70,7 +70,7 @@ The project's checks passed scan shift through all 36 chains (43,049 flops), the
 
 The moved registers kept the ``in_ready`` budget (27.3 ps of margin at the worst copy), as the threshold meant. The ``section_ready`` miss lies at slice 5, whose register did not move, on the egress merge's return port register, which had 2.5 ps in closure-5.
 
-CLOCK_TEXT
+The clock figures pass: insertion at most 488.3 ps, skew over both levels 74.6 ps with lane 7's moved skid register the earliest sink (413.7 ps), and taps at 277.8 to 283.0 ps, a spread of 5.2 ps. The spine paths (``make spine-paths``) read the ready paths of lanes 4 to 7 at 31.1, 36.8, -16.0 and -20.0 ps and every return path at 41.2 ps or more. The top's own drop check read 1.43% on VDD and 1.31% on VSS (1.54% and 1.67% with the slice's own drop), and every n-well of both GDS holds a tap (3,836 wells and 20,782 taps in the top). The run ended with ``checks failed: flat-timing spine-paths``.
 
 =========================================== ================ ================
 figure                                      closure-5        closure-6

@@ -11,9 +11,9 @@ The fix is in the lane pipe (rtl/bsc_lane_pipe.sv). Every second row register co
 
 With a pair on every second row only lanes 4 to 7 get one, and synthesis gives 24,971 spine cells and 5,935 flops (closure-6: 23,783 and 5,657), chains of 1,484.
 
-Run lane-ready-1 took that RTL from synthesis through the top's ECO in a scratch clone of commit 22c7517 with the change, the slice's databases taken from closure-6 (the slice's RTL and flow did not change). Before the flow it ran ``signoff run signoff/bsc_top.toml --only lock,design,bench`` and ``--only coverage,mutants``: every bench test passes (``bench_group_cycles`` 768), coverage passes, and the mutants item passes with the same two survivors as before (the top-K fill constant and the symbol-start load of the metric shift, see the README).
+Run lane-ready-1 took that RTL from synthesis through the top's ECO in a scratch clone of commit 22c7517 with the lane pipe of commit 69609eb, the slice's databases taken from closure-6 (the slice's RTL and flow did not change). Before the flow it ran ``signoff run signoff/bsc_top.toml --only lock,design,bench`` and ``--only coverage,mutants``: every bench test passes (``bench_group_cycles`` 768), coverage passes, and the mutants item passes with the same two survivors as before (the top-K fill constant and the symbol-start load of the metric shift, see the README).
 
-At the tree the ready paths of lanes 4 to 7 had 245.9, 275.1, 125.9 and 141.4 ps on the estimate, against 72.3, 94.5, -3.0 and -9.5 ps in closure-6, so the clock stage moved no skid register. Global routing read -7.82 ps (tns -1,718.7 ps) on the budget view, all on the lane inputs' budget from the port registers, with 9.96 ps of hold and no overflow. On the routed database, extracted:
+At the tree the ready paths of lanes 4 to 7 had 245.9, 275.1, 125.9 and 141.4 ps on the estimate, against 72.3, 94.5, -3.0 and -9.5 ps in closure-6, so the clock stage moved no skid register. Global routing read -7.82 ps (tns -1,718.7 ps) on the budget view, the worst on the lane inputs' budget from the port registers, with 9.96 ps of hold and no overflow. On the routed database, extracted:
 
 .. code-block:: text
 
@@ -21,7 +21,7 @@ At the tree the ready paths of lanes 4 to 7 had 245.9, 275.1, 125.9 and 141.4 ps
    round 1, after: func  setup at SS     0.9 ps (tns      0.0), hold at FF    9.1 ps, slew over limit 66 pins, cap 0 pins
    round 2, after: func  setup at SS    10.1 ps (tns      0.0), hold at FF    8.4 ps, slew over limit 0 pins, cap 0 pins
 
-Before the ECO the four failing endpoints were in the north band and the row below it: lane 7's head register to the symbol table's pointer of lane 7, through the take logic, which now waits on the ready of the lane's pair in the row below.
+Before the ECO the four failing endpoints were bits of lane 7's symbol table pointer, reached from the lane's head register through the take logic, which now waits on the ready of the lane's skid pair one row down.
 
 ============================================ ================ ================
 figure                                       closure-6        lane-ready-1
