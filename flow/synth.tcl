@@ -62,6 +62,16 @@ foreach module [yosys_lines select -list-mod =*] {
     setattr -mod -set keep_hierarchy 1 $module
   }
 }
+# opt_mem drops a bit that every write of an array holds constant, and the
+# registers mapped later then take their names from the narrowed array, one
+# bit off (run closure-8's rtl check). mapping the arrays first keeps them.
+if {$map_arrays_first} {
+  yosys proc
+  opt_clean
+  memory_collect
+  memory_map
+  opt_clean
+}
 synth -top $design -run :fine -noabc -booth
 flatten
 synth -top $design -run fine: -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -8,6 +8,7 @@ set keep_units {
   bsc_slice_ingress bsc_sample_store bsc_energy bsc_history
   bsc_topk bsc_readout bsc_bfp bsc_section_tx
 }
+set map_arrays_first 0
 
 # floorplan
 set sdc_flow constraints/bsc_slice_flow.sdc

@@ -28,6 +28,7 @@ set blackboxes {bsc_slice}
 set keep_units {
   bsc_reset_pipe bsc_lane_pipe bsc_control_decode bsc_symbol_table bsc_egress_merge
 }
+set map_arrays_first 1
 
 # floorplan
 set spine_width 30.24
