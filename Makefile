@@ -104,12 +104,23 @@ ci:
 
 test: ci
 
-# every level from the RTL to GDS, the command on each, then the project's own checks
-signoff: gds top-gds
+# every level from the RTL to GDS, the command on each, then the project's own
+# checks. the slice's sign-off runs beside the top's build, and the checks that
+# read nothing of the command's beside the top's sign-off.
+final_dbs = CHECK_SLICE_DB=build/bsc_slice/6_final.odb CHECK_TOP_DB=build/bsc_top/6_final.odb
+signoff: gds
+	@mkdir -p build/logs
 	@status=0; \
-	signoff run signoff/bsc_slice.toml -j $(THREADS) || status=1; \
-	signoff run signoff/bsc_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) checks CHECK_SLICE_DB=build/bsc_slice/6_final.odb CHECK_TOP_DB=build/bsc_top/6_final.odb || status=1; \
+	signoff run signoff/bsc_slice.toml -j $(THREADS) > build/logs/signoff_bsc_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) top-gds || status=2; \
+	wait $$slice || status=1; \
+	cat build/logs/signoff_bsc_slice.log; \
+	if [ $$status -eq 2 ]; then exit 1; fi; \
+	signoff run signoff/bsc_top.toml -j $(THREADS) > build/logs/signoff_bsc_top.log 2>&1 & top=$$!; \
+	$(MAKE) checks-layout $(final_dbs) || status=1; \
+	wait $$top || status=1; \
+	cat build/logs/signoff_bsc_top.log; \
+	$(MAKE) checks-signoff $(final_dbs) || status=1; \
 	exit $$status
 
 # hand-off views of both levels beside their databases: GDS and netlist

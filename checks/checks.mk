@@ -28,16 +28,30 @@ check_flat = FLAT_TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v FLAT_SLICE_NET
   FLAT_TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_SLICE_SPEF=$(CHECK_SLICE_SIGNOFF)/parasitics/$$corner.spef
 endif
 
-.PHONY: checks scan-shift scan-shift-slice scan-shift-top xprop xprop-rtl xprop-netlist \
+.PHONY: checks checks-layout checks-signoff scan-shift scan-shift-slice scan-shift-top xprop xprop-rtl xprop-netlist \
   figures figures-slice figures-top flat-timing clock-figures spine-paths check-estimate top-ir wells
 
-# every check runs, then the failed ones are named
-checks:
-	@failed=""; for target in scan-shift-slice scan-shift-top xprop-rtl xprop-netlist figures-slice figures-top \
-	  flat-timing clock-figures spine-paths top-ir wells; do \
+# the checks of the layout alone, and those that read the command's netlists,
+# parasitics and power
+checks_layout = scan-shift-slice scan-shift-top xprop-rtl xprop-netlist figures-slice figures-top wells
+checks_signoff = flat-timing clock-figures spine-paths top-ir
+
+# every check of a list runs, then the failed ones are named
+define check_list
+	@failed=""; for target in $(1); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed: $(1)"
+endef
+
+checks:
+	$(call check_list,$(checks_layout) $(checks_signoff))
+
+checks-layout:
+	$(call check_list,$(checks_layout))
+
+checks-signoff:
+	$(call check_list,$(checks_signoff))
 
 scan-shift: scan-shift-slice scan-shift-top
 

@@ -39,6 +39,31 @@ if {[llength $slices] != 8} {
   error "expected 8 bsc_slice instances, found [llength $slices]"
 }
 
+# the registers that launch the slices' functional inputs take the SLVT scan
+# flop. a slice input's budget counts from the slice's own registers, and the
+# LVT flop's QN took 82 ps at SS of the 132 ps into section_ready, which
+# missed by 1.8 ps (run closure-8). the SLVT flop was 19 ps faster there.
+set fast_launch 0
+foreach slice $slices {
+  foreach iterm [$slice getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [regexp {^(clk|scan_|test_mode)} $pin]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL"} continue
+    set flop [$driver getInst]
+    if {![regexp {^(SDFHx[0-9])_ASAP7_75t_[LR]$} [[$flop getMaster] getName] -> kind]} continue
+    $flop swapMaster [[ord::get_db] findMaster ${kind}_ASAP7_75t_SL]
+    incr fast_launch
+  }
+}
+if {$fast_launch == 0} {
+  error "no register found on the slices' inputs"
+}
+utl::report "registers on slice inputs moved to SLVT: $fast_launch"
+
 foreach inst $slices {
   set name [$inst getName]
   if {![regexp {u_slice_([0-7])$} $name -> index]} {
