@@ -192,7 +192,7 @@ The slice's functional ports all meet a register beside the slice's spine edge, 
    ``scan_out`` in ``shift``                                                            out top port, as above                           4,000  -24
    ==================================================================================== === ============================================ ====== ======
 
-The budgets assume one register beside the slice on the spine side of every functional port, which the port regions of the floorplan provide for ``in_*``, ``cfg_*`` and ``section_*``. Two ports break that assumption: ``in_ready`` loads the 67-bit load enable of the lane's port register, and ``rst_n`` comes from the row's reset stage, which drives the whole row. Timed on the slice's real view, whose slack on these paths is about 300 ps, the top's repair left them long, and run closure-3 took 330.0 ps outside the slice on ``in_ready``. The top's flow therefore repairs against a budget view of the slice (see Closure), and the registers that drive each lane's slice inputs get their own clock leaves, 15 ps after the slice registers' late clock arrival, so that the lane inputs and ``in_ready`` share the cycle evenly (see Clocking).
+The budgets assume one register beside the slice on the spine side of every functional port, which the port regions of the floorplan provide for ``in_*``, ``cfg_*`` and ``section_*``. Two ports break that assumption: ``in_ready`` loads the 67-bit load enable of the lane's port register, and ``rst_n`` comes from the row's reset stage, which drives the whole row. Timed on the slice's real view, whose slack on these paths is about 300 ps, the top's repair left them long, and run closure-3 took 330.0 ps outside the slice on ``in_ready``. The top's flow therefore repairs against a budget view of the slice (see Closure), and the registers that drive each lane's slice inputs get their own clock leaves, 10 ps after the slice registers' late clock arrival, so that the lane inputs and ``in_ready`` share the cycle evenly (see Clocking). Every register that launches a functional slice input is an SLVT scan flop, set at the top's floorplan. The LVT flop's output took 82 ps of the 132 ps into ``section_ready`` at slice 4 and missed its budget by 1.8 ps, and the SLVT flop of the same footprint is 19 ps faster there (runs closure-8 and sready-probe-1).
 
 The test ports have no register on the spine side. In ``func`` they are constant. In ``shift`` the top's 3,000 ps outside its own ports reach the slice pins, and the flat run of closure-3 took 3,602 ps from the mean clock arrival of slice 0 to the top port ``scan_out`` through ``u_slice_0/scan_out[1]``, against the 150 ps that the slice then had. The slice's ``shift`` SDC therefore gives the test ports 4,000 ps, the top's 3,000 ps and up to 1,000 ps for the buffered wire along the spine. The slice keeps 6 ns of its 10 ns shift cycle for them.
 
@@ -268,6 +268,8 @@ Both levels repair to the library's slew, capacitance and fanout limits, with a 
 The top's placement, tree, global routing and every repair in them time the slices on a budget view of the slice's slow Liberty (flow/bsc_top/budget_view.py, written by ``make slice-views``). In it every functional input must arrive 150 ps after the mean late clock arrival at the slice's registers, which is what the slice's input delays count from (174.1 ps with the 5% late derate, written beside the views), so its setup arcs are 645.9 ps, and every functional output is driven until 150 ps before the next edge, so its clock-to-output arcs are 949.9 ps. The test ports and the fast view keep their real arcs. On the real view the spine side of these paths had about 300 ps of slack, so repair left ``in_ready`` behind a NOR2x1 with 31 loads and took 330.0 ps outside the slice (run closure-3). The budget view makes the repair close each port to the slice's budget instead.
 
 The top's long spine nets read slower once extracted than in the global-route estimate, and some miss the slew limit only then. The top's ECO stage (flow/bsc_top/eco.tcl, ``make top-eco``) therefore works on the routed database. A first session extracts it with the kit's rules and the platform's via resistances and reports setup at SS and hold at FF in both modes on the real slice views (flow/bsc_top/eco_timing.tcl). The second reads that extraction, repairs slew and capacitance, then setup with the ``func`` sign-off SDC on the budget view, keeping 10 ps of setup in hand, and hold with each mode's sign-off SDC. It legalizes the new and resized cells with every other cell locked, and routes every signal net again on its global-route guides. A reroute of the changed nets alone stopped in the router's pin access on a net that no repair had touched (DRT-1231), and extraction in the same session drops the router's patches, so a later route there met the old wires as 1.3 million markers (runs/top_eco.rst). A third session extracts the result and reports the same figures again. The stage runs at least two rounds and a third when the second leaves a setup, hold, slew or capacitance miss on the real views, since the second round's reroute of closure-3 left three slew pins over the limit, or a slice input later than its 150 ps budget after the mean late clock of the slice's registers. The real view cannot see that budget, and in lane-ready-1 the stage stopped after two rounds with ``u_slice_2/in_data[40]`` at 155.3 ps by this measure (153.4 ps in flat timing). The final stage reads the last round's database (5_3_eco.odb). Repair of slew runs under the flow SDC with a 10% margin, because both sign-off SDCs hold ``scan_en`` constant and repair passes over the nets of such a pin, which sign-off still judges.
+
+The command compares every register of the final netlist with the RTL by name. The top's synthesis therefore maps its arrays (the symbol table's ``taken`` bits and the lanes' and return pipelines' row words) to registers before the first optimization. Yosys otherwise drops a bit that every write of an array holds constant, such as lane 0's ``taken`` bit, and names the registers that remain from the narrowed array, one bit off. The rtl item then found 513 registers differing in run closure-8, in a netlist that was correct (runs/rtl_names.rst).
 
 Sizing
 ------

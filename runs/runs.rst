@@ -765,3 +765,25 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - 32,400
      - 4,582
      - closure_8.rst
+   * - rtl-names-1
+     - top
+     - synthesis with the arrays mapped first, floorplan, and the command's rtl item alone on that database: no register differs (513 in closure-8)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24,364 from synthesis
+     - \-
+     - rtl_names.rst
+   * - sready-probe-1
+     - top
+     - closure-8's final database in a timing session at SS, the return port register's master swapped: section_ready of slice 4 arrives 19.4 ps earlier with the SLVT flop
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rtl_names.rst
