@@ -115,7 +115,7 @@ On the way back each slice's port register takes a word only when it is empty, s
    total with top glue           5,657   23,775
    ============================= ======= ========
 
-The spine is 23,775 cells against the 16,000 that the plan estimated, mostly because ASAP7 has no flop with an enable, so every held register costs a multiplexer per bit. With the skid pairs on the lanes' way down its 5,935 flops fit in four chains of at most 1,600.
+The spine is 23,775 cells against the 16,000 that the plan estimated, mostly because ASAP7 has no flop with an enable, so every held register costs a multiplexer per bit. With the skid pairs on the lanes' way down it has 24,364 cells and 5,919 flops (run closure-9), which fit in four chains of at most 1,600.
 
 Clocking
 --------

@@ -787,3 +787,14 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - rtl_names.rst
+   * - closure-9
+     - both
+     - make signoff on a clean clone of 10201ce in one make: slice SIGNOFF PASS; top SIGNOFF OPEN with 27 passed, open ir and lvs (tool rows) and record; two ECO rounds; every project check passes, flat setup +5.6 ps, hold +6.8 ps at FF, section_ready 19.1 ps inside its budget
+     - +5.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 31,462
+     - 4,483
+     - closure_9.rst
