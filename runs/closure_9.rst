@@ -90,3 +90,5 @@ SLVT share, spine and flat (%)              17.19, 19.42 20.79, 19.88
 top cell area (um2)                         4,581.7      4,482.7
 power at the workload (mW)                  392.4        392.6
 =========================================== ============ ============
+
+The README's layout picture is closure-9's final DEF drawn by flow/bsc_top/picture.py at a width of 240 pixels. ``make views`` was run on the same build after the top's GDS and wrote the hand-off views of both levels.
