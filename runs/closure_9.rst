@@ -44,7 +44,15 @@ After the first round the worst path ran from row 3's reset stage into the setti
    figures: ... synth_cells=24356 ... cell_area_um2=4482.7 wire_length_um=6.0721e+05 power_mw=392.58 period_ns=1 setup_slack_ns=0.005577 hold_slack_ns=0.008865
    SIGNOFF OPEN bsc_top (not signed off): 27 passed; open: ir, lvs, record; not applicable: frozen, antenna, rebuilt, faults
 
-The rtl item passes with every register, so the cause found in rtl-names-1 was the whole of it. Everything that the command judges passes but its two faults, which are the ``tool:`` rows of earlier runs with the same figures (8.06% and 8.30%; 2,160 wells against 2,152, the five that it names inside a right slice's outline), and the record, which needs the top's first row. That row was written by a second run of the command on the same databases with ``--record`` (__RECORD__).
+The rtl item passes with every register, so the cause found in rtl-names-1 was the whole of it. Everything that the command judges passes but its two faults, which are the ``tool:`` rows of earlier runs with the same figures (8.06% and 8.30%; 2,160 wells against 2,152, the five that it names inside a right slice's outline; ``strmxor`` of the slice's GDS against the merged GDS with bsc_slice as top finds no difference on any layer, and lists only the top's V5 to M9 layers, of which the slice cell in the merged GDS holds no shape), and the record, which needs the top's first row. That row was written by a second run of the command on the same databases, ``signoff run signoff/bsc_top.toml --record`` into its own folder (run record-top-1), which gave the same figures and verdicts and wrote 15 figures of the top into runs/signoff.csv:
+
+.. code-block:: text
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row bsc_top:record: remove the row
+   SIGNOFF FAIL bsc_top (not signed off): 27 passed; failed: record; open: ir, lvs; not applicable: frozen, antenna, rebuilt, faults
+
+With the row in runs/signoff.csv the record item has nothing left to fail, so its pending row was removed, and a whole run of the top now leaves only the two ``tool:`` rows open.
 
 Flat timing and clock figures
 -----------------------------

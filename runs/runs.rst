@@ -798,3 +798,14 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - 31,462
      - 4,483
      - closure_9.rst
+   * - record-top-1
+     - top
+     - signoff run --record on closure-9's databases in its own folder: the same verdicts as closure-9, and the top's 15 figures written to runs/signoff.csv
+     - +5.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - \-
+     - 4,483
+     - closure_9.rst

@@ -4,7 +4,7 @@ Mazzano-BSC is the uplink beamspace compression engine of a 64T64R radio unit. I
 
 ![routed top: eight slices beside the spine column, lane pins on the north edge, egress on the south edge](runs/pictures/bsc_top_route.png)
 
-Release 1.0 is commit 9ebf401. The figures below come from run closure-9, `make signoff` in one uninterrupted make from a clean checkout of commit 10201ce with an empty build folder (runs/closure_9.rst), unless a row names another run. The slice `bsc_slice` is signed off: `signoff run signoff/bsc_slice.toml` gives SIGNOFF PASS on its GDS (runs closure-5, closure-6, closure-8 and closure-9), and so does `--release` on the same layout (closure-5). The top `bsc_top` is not signed off. The command gives SIGNOFF OPEN there: 27 checks pass, and what stays open is two faults of the command (`tool:` rows for the static drop and the wells item of lvs), each with a check of the project's own that stands in and passes, and the record, whose first row for the top was written from the same databases after the run. Flat timing across both levels passes with the slice's constraints as signed off: setup and hold in both modes at SS and FF, every boundary path and every slice port budget on all eight copies, and the clock figures. Each open item is below and in signoff/pending with its figure.
+Release 1.0 is commit 9ebf401. The figures below come from run closure-9, `make signoff` in one uninterrupted make from a clean checkout of commit 10201ce with an empty build folder (runs/closure_9.rst), unless a row names another run. The slice `bsc_slice` is signed off: `signoff run signoff/bsc_slice.toml` gives SIGNOFF PASS on its GDS (runs closure-5, closure-6, closure-8 and closure-9), and so does `--release` on the same layout (closure-5). The top `bsc_top` is not signed off. The command gives SIGNOFF OPEN there: 27 checks pass, and what stays open is two faults of the command (`tool:` rows for the static drop and the wells item of lvs), each with a check of the project's own that stands in and passes, and the record, which had no row for the top yet. That row was written from the same databases after the run (`--record`, run record-top-1), which leaves only the two `tool:` rows open. Flat timing across both levels passes with the slice's constraints as signed off: setup and hold in both modes at SS and FF, every boundary path and every slice port budget on all eight copies, and the clock figures. Each open item is below and in signoff/pending with its figure.
 
 Since release 1.0 the lane pipe has changed (doc/plan.rst). A lane's row registers on its way down used to move on one ready from the port register beside its slice, which on the lowest row ran about 570 um to the north band in one cycle. Every second row register is now a skid pair with its own registered ready, so no ready runs further than two slice rows (runs/lane_ready.rst). The top's flow has changed with it (runs/tree_guides.rst): its repair counts the slice's input budget from the slice registers' mean late clock, as the slice's own constraints do, the ECO runs another round while a slice input is past its budget, and the global-route stage lays the clock tree's own guides on M6 and M7, since global routing had put 85 um of the row 0 branch on M5. Closure-9 added two changes (runs/rtl_names.rst). The top's synthesis maps its arrays to registers before optimizing them, because Yosys had dropped a constant bit of the symbol table's array and named the remaining registers one bit off, which failed the command's rtl item on 513 registers in closure-8. Every register that launches a slice input is an SLVT scan flop, which took `section_ready` of slice 4 from 1.8 ps past its budget in closure-8 to 19.1 ps inside it.
 
@@ -44,7 +44,6 @@ Open at the top, each in signoff/pending:
 
 - the static drop, a fault of the sign-off command (`tool:` row). It feeds each slice's 73.6 mA into the top's grid at a single M1 node beside the slice's clock pin and reads 8.06% on VDD and 8.30% on VSS (runs closure-5, tools-retry-1, closure-8 and closure-9), also with the slice's M1 and M2 pin shapes taken out (run ir-exp-1). `make top-ir` (checks/top_ir.py) stands in. It builds each rail's grid from the top's final DEF, from the spine's rails through the M5 to M9 straps and their via arrays, with the kit's extraction rules for metal and its setRC.tcl for cuts, holds the bump points of signoff/bsc_top.toml at the supply, spreads each slice's current from its own sign-off run over the 598 points a rail where the top's vias land on its M5 straps, and puts each spine cell's current from the top's power run on the nearest stack. It reads 1.40% on VDD and 1.26% on VSS at the top, and 1.54% and 1.67% at the slices' straps with the slice's own 0.40% (run closure-9), and fails at 4.11% and 5.03% with every second bump removed (tests/cases/top_ir_half_bumps.toml).
 - the wells item of lvs, a fault of the command (`tool:` row). It reports 2,160 n-wells inside the slice outlines as reaching no tap (2,152 in closure-8), while it takes the slice as traced to its pins and not checked inside. Each named well holds seven of the slice's own tap cells, the slice cell in the top's GDS equals the slice's GDS, and the slice passes the same item on that GDS. `make wells` (checks/wells.py) stands in at both levels: it merges each final GDS's n-well layer and fails on any well without n+ tap diffusion. It counts 315 wells and 1,725 taps in the slice and 3,836 wells and 20,782 taps in the top, none untapped (runs closure-5, closure-8 and closure-9).
-- the record: closure-9's own run of the command found no row for the top in runs/signoff.csv. The row was then written by `signoff run signoff/bsc_top.toml --record` on closure-9's databases (run record-top-1), so the next whole run is held to it.
 
 Seen and left: the one-cycle paths of the spine meet setup in closure-9 (`make spine-paths`), but three have less than 30 ps. Lane 7's ready into its row register has 14.9 ps (4.9 ps in closure-8), and the south band's reset stage into the return registers of slices 0 and 1, which runs the length of the spine, has 17.7 and 27.5 ps (at least 66.6 ps in closure-8). The other lanes' ready paths have at least 62.1 ps.
 
