@@ -2,6 +2,7 @@ module bsc_egress_merge (
   input  logic             clk,
   input  logic [3:0]       row_rst_n,
   input  logic             south_rst_n,
+  input  logic             return_enable,
 
   input  logic [7:0][63:0] section_data,
   input  logic [7:0]       section_valid,
@@ -109,7 +110,7 @@ module bsc_egress_merge (
     for (int slice = 0; slice < 8; slice++) begin
       beat_valid[slice] = head_valid[slice] && (upper_valid[slice] || head_last[slice]);
       upper_load[slice] = head_valid[slice] && !upper_valid[slice] && !head_last[slice];
-      advance[slice] = south_rst_n && (!head_valid[slice] || upper_load[slice] || grant[slice]);
+      advance[slice] = return_enable && (!head_valid[slice] || upper_load[slice] || grant[slice]);
       if (upper_valid[slice]) begin
         beat[slice] = {3'(slice), !section_open[slice], head_last[slice], 2'b11, upper_data[slice], head_data[slice]};
       end else begin
@@ -196,7 +197,7 @@ module bsc_egress_merge (
   logic         egress_word_valid;
   logic         egress_skid_valid;
 
-  assign egress_accept = south_rst_n && !egress_skid_valid;
+  assign egress_accept = return_enable && !egress_skid_valid;
 
   always_ff @(posedge clk) begin
     if (!south_rst_n) begin

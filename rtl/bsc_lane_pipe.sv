@@ -146,11 +146,12 @@ module bsc_lane_pipe #(
     end
   end
 
-  // row registers, every second one a skid pair
+  // row registers, every second one a skid pair, and the third one too
   // a skid pair's ready is its own register, so no ready runs further than
-  // two rows. one ready shared by every row ran from beside slice 6 to the
-  // north band in one cycle and missed setup at the top (run closure-5), and
-  // a pair on every row would take the spine past its four scan chains.
+  // from the second slice row to the north band. one ready shared by every
+  // row missed setup at the top (run closure-5), a single third row left
+  // lane 7's port ready two rows long with 14.9 ps of slack (run closure-9),
+  // and a pair on every row would take the spine past its four scan chains.
   if (ROW == 0) begin : g_near
     assign port_input = {head_start, short_group, head_last, head_data};
     assign port_input_valid = pass;
@@ -179,7 +180,7 @@ module bsc_lane_pipe #(
         assign stage_next_ready = row_ready[row+1];
       end
 
-      if (row % 2 == 1) begin : g_pair
+      if (row % 2 == 1 || row == 2) begin : g_pair
         logic [66:0] skid_word;
         logic        skid_valid;
         logic        push;

@@ -26,6 +26,7 @@ module bsc_top (
   logic [3:0] row_rst_n;
   logic       south_rst_n;
   logic       lane_enable;
+  logic       return_enable;
 
   bsc_reset_pipe u_reset_pipe (
     .clk           (clk),
@@ -33,7 +34,8 @@ module bsc_top (
     .north_rst_n   (north_rst_n),
     .row_rst_n     (row_rst_n),
     .south_rst_n   (south_rst_n),
-    .lane_enable   (lane_enable)
+    .lane_enable   (lane_enable),
+    .return_enable (return_enable)
   );
 
   // control decode and symbol table
@@ -544,6 +546,7 @@ module bsc_top (
     .clk           (clk),
     .row_rst_n     (row_rst_n),
     .south_rst_n   (south_rst_n),
+    .return_enable (return_enable),
     .section_data  (section_data),
     .section_valid (section_valid),
     .section_ready (section_ready),
