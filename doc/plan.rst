@@ -96,9 +96,9 @@ Spine
 
 Every slice port is registered inside the slice and on the spine side, so one set of slice port budgets holds in all eight placements.
 
-A lane word passes 2 + ``i``/2 registers on its way to slice ``i``: the north skid register, one register for each slice row crossed, and the port register beside the slice. Every second row register counted from the north, which is the second row register of lanes 4 to 7, is a skid pair with its own registered ready, and the single row registers move on the ready of the pair or port register below them. No ready therefore runs further than two slice rows in one cycle. With one ready shared by every row, lane 6's ran from beside slice 6 to the north band, about 570 um, and missed setup by 21.4 ps after the top's ECO (run closure-5). A pair on every row would need 824 more flops and take the spine past its four chains of 1,600. The symbol settings do not travel with the words. A settings register beside each slice is loaded as the symbol-start word enters the port register, from the table entry that the lane takes.
+A lane word passes 2 + ``i``/2 registers on its way to slice ``i``: the north skid register, one register for each slice row crossed, and the port register beside the slice. Every second row register counted from the north is a skid pair with its own registered ready, and so is the third, which makes pairs of the second row register of lanes 4 to 7 and the third of lanes 6 and 7. The single row registers move on the ready of the pair or port register below them, so no ready runs further in one cycle than from the second slice row to the north band. With one ready shared by every row, lane 6's ran from beside slice 6 to the north band, about 570 um, and missed setup by 21.4 ps after the top's ECO (run closure-5). With a single third row register, lane 7's port ready moved the registers of rows 1 and 2 from beside slice 7 and met setup by only 14.9 ps (run closure-9). A pair on every row would need 824 more flops and take the spine past its four chains of 1,600. The symbol settings do not travel with the words. A settings register beside each slice is loaded as the symbol-start word enters the port register, from the table entry that the lane takes.
 
-On the way back each slice's port register takes a word only when it is empty, so a slice drains at half rate, twice its fair share of the egress. The return registers of one slice move on one advance from the south band, where each slice's words are paired into beats and the round robin picks one beat a cycle. A completed beat reaches ``egress_valid`` 5 cycles after the slice hands over its second word from row 0, and 4, 3 and 2 cycles from rows 1 to 3.
+On the way back each slice's port register takes a word only when it is empty, so a slice drains at half rate, twice its fair share of the egress. The return registers of one slice move on one advance from the south band, where each slice's words are paired into beats and the round robin picks one beat a cycle. The advances and the egress register's accept take the reset from a register of their own (``return_enable``), loaded with the south band's reset stage and rising one cycle after it. Taken from the south stage itself, whose fanout is the whole south band, the reset left the advance of slice 0 with 17.7 ps of setup, against at least 112 ps from every other register that starts it (run closure-9). A completed beat reaches ``egress_valid`` 5 cycles after the slice hands over its second word from row 0, and 4, 3 and 2 cycles from rows 1 to 3.
 
 ``rst_n`` is registered at the north edge (edge 1), passed down one stage per row (edges 2 to 5) and to the south band (edge 6). The spine logic of row ``r`` and its two slices take row ``r``'s stage, so every register sees the whole 8-cycle minimum reset.
 
@@ -115,7 +115,7 @@ On the way back each slice's port register takes a word only when it is empty, s
    total with top glue           5,657   23,775
    ============================= ======= ========
 
-The spine is 23,775 cells against the 16,000 that the plan estimated, mostly because ASAP7 has no flop with an enable, so every held register costs a multiplexer per bit. With the skid pairs on the lanes' way down it has 24,364 cells and 5,919 flops (run closure-9), which fit in four chains of at most 1,600.
+The spine is 23,775 cells against the 16,000 that the plan estimated, mostly because ASAP7 has no flop with an enable, so every held register costs a multiplexer per bit. With the skid pairs on the lanes' way down it has 24,891 cells and 6,056 flops (run closure-10), which fit in four chains of at most 1,600.
 
 Clocking
 --------
