@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it (R1 to R7). A second reading of the plan against the requirements added S1 and S2. The mirrored north macros, the slice's own clock tree and the power grid on M8 and M9 were reviewed in the same way once they were planned (T1 to T6). A claim from that review that the 256x128 view is 67.2 um tall did not hold for the installed LEF, which is 16.72 x 84 um. The lane pipe's ready structure changed after the top's sign-off runs and was reviewed in the same way (U1, U2). Worked through and found sound there: rows leave reset from north to south, and a single row register's ready includes its own reset and the ready below it, so no word enters a register in reset; a pair takes a word in every cycle in which its ready is high, so a lane still moves one word a cycle; and one group separates two symbol-start words, so at most one start word lies between the symbol table's take at the head and its release at the port register. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The state column says whether that test or run has been seen to pass on the design as it stands, and names the run in the run table (runs/runs.rst).
+The plan was reviewed before design work by working concrete cases through it (R1 to R7). A second reading of the plan against the requirements added S1 and S2. The mirrored north macros, the slice's own clock tree and the power grid on M8 and M9 were reviewed in the same way once they were planned (T1 to T6). A claim from that review that the 256x128 view is 67.2 um tall did not hold for the installed LEF, which is 16.72 x 84 um. The lane pipe's ready structure changed after the top's sign-off runs and was reviewed in the same way (U1, U2), and so were the third row pair of lanes 6 and 7 and the return advance's own reset register, which followed run closure-9 (U3, U4). Worked through and found sound there: rows leave reset from north to south, and a single row register's ready includes its own reset and the ready below it, so no word enters a register in reset; a pair takes a word in every cycle in which its ready is high, so a lane still moves one word a cycle; and one group separates two symbol-start words, so at most one start word lies between the symbol table's take at the head and its release at the port register. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The state column says whether that test or run has been seen to pass on the design as it stands, and names the run in the run table (runs/runs.rst).
 
 .. list-table::
    :header-rows: 1
@@ -102,10 +102,22 @@ The plan was reviewed before design work by working concrete cases through it (R
      - high
      - Every second row register counted from the north is a skid pair with its own registered ready, so no ready runs further than two slice rows.
      - top bench ``backpressure``, ``stalls``, ``lane0_stall``, ``reset`` and ``minreset``; top sign-off ``slack``
-     - bench passes; setup at SS met after the ECO, +10.1 ps against -20.0 ps in closure-6 (run lane-ready-1). No whole sign-off run has been made of it yet
+     - bench passes; setup at SS met after the ECO, +10.1 ps against -20.0 ps in closure-6 (run lane-ready-1); the command's slack item passes in the whole runs closure-9 and closure-10
    * - U2
      - A skid pair on every row register took the spine to 6,481 flops, and four chains of 1,621, over the 1,600 of the plan.
      - medium
      - A pair on every second row register only: 5,935 flops, chains of 1,484.
      - the top placement stage, which stops when a chain would exceed 1,600 flops
      - the stage stopped on the first form and passes on the second (run lane-ready-1)
+   * - U3
+     - Lane 7, a word held at the port register beside slice 7. Its ready moved the single third row register and, through it, the pair of the second row, about 340 um up the spine, and met setup at SS by only 14.9 ps after the top's ECO (run closure-9).
+     - medium
+     - The third row register of lanes 6 and 7 is a skid pair too, so the port ready moves only the third row, and the third row's own registered ready moves the second. The spine has 6,056 flops, chains of at most 1,514.
+     - top bench ``backpressure``, ``stalls``, ``lane0_stall``, ``reset`` and ``minreset``; ``make spine-paths``
+     - bench passes; ``make spine-paths`` reads 55.7 ps on lane 7's ready and 75.9 ps on lane 6's, against 14.9 and 62.1 ps before (run closure-10)
+   * - U4
+     - Slice 0, a word at its port register as the round robin grants its head. The advance of its return registers is started by the south band's reset stage, whose fanout is the whole south band, and ran the spine's length with 17.7 ps of setup at SS, against at least 112 ps from every other register that starts it (run closure-9).
+     - medium
+     - The advances and the egress register's accept take the reset from a register of their own, loaded with the south stage and one cycle later than it at the end of a reset. Nothing moves in that cycle, and no slice can offer a section word so soon after its own reset, so the ports behave as before.
+     - top bench ``reset`` (two seeds) and ``minreset``; ``make spine-paths``
+     - bench passes; ``make spine-paths`` reads 57.4 ps on slice 0's return and 87.4 ps on slice 1's, against 17.7 and 27.5 ps before (run closure-10). The worst path now starts at the egress skid register, and read -7.1 ps after the first ECO round

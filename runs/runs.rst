@@ -809,3 +809,25 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - 4,483
      - closure_9.rst
+   * - closure-10
+     - both
+     - make signoff on a clean clone of 2d337b3 in one make, with lanes 6 and 7's third row pair and the return advance's own reset register: slice SIGNOFF PASS; top SIGNOFF FAIL on the record of closure-9 alone, open ir and lvs (tool rows); two ECO rounds; every project check passes, least spine one-cycle path 55.7 ps (14.9 ps in closure-9)
+     - +29.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 32,113
+     - 4,572
+     - closure_10.rst
+   * - return-pair-1
+     - top
+     - closure-10's RTL with a skid pair on the first return row below slices 0 and 1, to global routing: the return advance of slice 0 144.1 ps on the placement estimate (90.6 ps in closure-10); not taken
+     - -6.95
+     - -24.2
+     - +9.7
+     - 0
+     - \-
+     - 25,401 from synthesis
+     - \-
+     - closure_10.rst
