@@ -55,7 +55,12 @@ After the first round the worst path was slice 0's return advance, now from ``eg
    figures: ... synth_cells=24883 ... cell_area_um2=4571.5 wire_length_um=6.178e+05 power_mw=393.07 period_ns=1 setup_slack_ns=0.029053 hold_slack_ns=0.009096 timed_endpoints=26256
    SIGNOFF FAIL bsc_top (not signed off): 27 passed; failed: record; open: ir, lvs; not applicable: frozen, antenna, rebuilt, faults
 
-Every other check passes, rtl, mutants (29 of 30, the survivors of closure-9) and slack included. The two ``tool:`` rows read as in closure-9 (8.06% and 8.30%, 2,160 wells). The record failed because the RTL change moved three figures of the row that record-top-1 wrote from closure-9, which ``make signoff`` stopped on. A second run of the command on the same databases with ``--record`` (run record-top-2) wrote the top's row from closure-10.
+Every other check passes, rtl, mutants (29 of 30, the survivors of closure-9) and slack included. The two ``tool:`` rows read as in closure-9 (8.06% and 8.30%, 2,160 wells). The record failed because the RTL change moved three figures of the row that record-top-1 wrote from closure-9, which ``make signoff`` stopped on. A second run of the command on the same databases with ``--record`` in its own folder (run record-top-2) gave the same verdicts and figures, DRC in 1,676 s, and wrote the top's row from closure-10:
+
+.. code-block:: text
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN bsc_top (not signed off): 27 passed; open: ir, lvs; not applicable: frozen, antenna, rebuilt, faults, record
 
 Flat timing and clock figures
 -----------------------------
@@ -132,4 +137,4 @@ top cell area (um2)                         4,482.7      4,571.5
 power at the workload (mW)                  392.6        393.1
 =========================================== ============ ============
 
-The README's layout picture is closure-10's final DEF drawn by flow/bsc_top/picture.py at a width of 240 pixels. ``make views`` and ``signoff run --release`` at the top were not run on closure-10.
+The README's layout picture is closure-10's final DEF drawn by flow/bsc_top/picture.py at a width of 240 pixels. ``make views`` was run on the same build after the top's sign-off and wrote the hand-off views of both levels. ``signoff run --release`` at the top was not run on closure-10.

@@ -831,3 +831,14 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - 25,401 from synthesis
      - \-
      - closure_10.rst
+   * - record-top-2
+     - top
+     - signoff run --record on closure-10's databases in its own folder: the same verdicts and figures as closure-10, open only ir and lvs (tool rows), and the top's 15 figures written to runs/signoff.csv
+     - +29.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - \-
+     - 4,572
+     - closure_10.rst

@@ -18,15 +18,15 @@ bsc_slice,wire_length_um,209914
 bsc_top,bench_cycles,27122
 bsc_top,bench_group_cycles,768
 bsc_top,bench_short_group_cycles,768
-bsc_top,cell_area_um2,4482.71
+bsc_top,cell_area_um2,4571.5
 bsc_top,core_area_um2,166392
 bsc_top,die_area_um2,166898
 bsc_top,excepted_endpoints,0
 bsc_top,exceptions,3
-bsc_top,hold_slack_ns,0.008865
+bsc_top,hold_slack_ns,0.009096
 bsc_top,period_ns,1
-bsc_top,power_mw,392.583
-bsc_top,setup_slack_ns,0.005577
-bsc_top,synth_cells,24356
-bsc_top,timed_endpoints,25708
-bsc_top,wire_length_um,607210
+bsc_top,power_mw,393.069
+bsc_top,setup_slack_ns,0.029053
+bsc_top,synth_cells,24883
+bsc_top,timed_endpoints,26256
+bsc_top,wire_length_um,617797

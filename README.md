@@ -38,7 +38,7 @@ Figures rest on the fakerams' typical-only Liberty wherever SRAM timing enters, 
 
 ## Signed off and open
 
-Signed off: the slice, with SIGNOFF PASS in every check (runs closure-5, closure-6, closure-8, closure-9 and closure-10), and with `--release` on the same layout (closure-5). At the top closure-10 passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels and goals. Scan shift through all 36 chains and the four-state reset simulation on RTL and netlists pass. `signoff run --release` at the top counts open rows as failures and was last run on closure-5's database (run top-release-2), not on closure-9's or closure-10's. `make views` was run on closure-9's build and not on closure-10's.
+Signed off: the slice, with SIGNOFF PASS in every check (runs closure-5, closure-6, closure-8, closure-9 and closure-10), and with `--release` on the same layout (closure-5). At the top closure-10 passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels and goals. Scan shift through all 36 chains and the four-state reset simulation on RTL and netlists pass. `signoff run --release` at the top counts open rows as failures and was last run on closure-5's database (run top-release-2), not on closure-9's or closure-10's.
 
 Open at the top, each in signoff/pending:
 
