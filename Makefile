@@ -17,7 +17,7 @@ sdc_files = $(wildcard constraints/$(BLOCK)_*.sdc)
 synth_inputs = $(rtl_files) flow/synth.tcl $(flow_common)
 floorplan_inputs = $(OUT)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
   flow/$(BLOCK)/floorplan.tcl $(flow_common) $(sdc_files)
-place_inputs = $(OUT)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(flow_common) $(sdc_files)
+place_inputs = $(OUT)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl flow/$(BLOCK)/spares.tcl $(flow_common) $(sdc_files)
 cts_inputs = $(OUT)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(flow_common) $(sdc_files)
 grt_inputs = $(OUT)/4_cts.odb flow/global_route.tcl $(flow_common) $(sdc_files)
 route_inputs = $(OUT)/5_1_grt.odb flow/detail_route.tcl $(flow_common)

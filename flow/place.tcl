@@ -18,6 +18,9 @@ set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets scan_en]
 
+write_db $out/3_global.odb
+source flow/spares.tcl
+
 stitch_scan_chains $scan_chains $scan_chain_limit
 buffer_scan_enable $scan_enable_fanout $scan_enable_buffer
 

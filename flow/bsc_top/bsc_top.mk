@@ -30,7 +30,7 @@ top-floorplan: top-synth slice-views
 	$(call stage,$(top_out)/2_floorplan.odb,$(top_out)/1_synth.v $(slice_views) flow/bsc_top/floorplan.tcl flow/scan.tcl $(top_common) $(top_sdc),$(top_out)/2_floorplan.log,$(top_openroad) flow/bsc_top/floorplan.tcl)
 
 top-place: top-floorplan
-	$(call stage,$(top_out)/3_place.odb,$(top_out)/2_floorplan.odb $(slice_views) flow/bsc_top/place.tcl flow/scan.tcl $(top_common) $(top_sdc),$(top_out)/3_place.log,$(top_openroad) flow/bsc_top/place.tcl)
+	$(call stage,$(top_out)/3_place.odb,$(top_out)/2_floorplan.odb $(slice_views) flow/bsc_top/place.tcl flow/scan.tcl flow/spares.tcl flow/bsc_top/spares.tcl $(top_common) $(top_sdc),$(top_out)/3_place.log,$(top_openroad) flow/bsc_top/place.tcl)
 	@cat $(top_out)/3_place.rpt
 
 top-picture: top-place

@@ -111,9 +111,17 @@ foreach name $htree_buffers {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# spine registers go to the spine leaf of the nearest tap
+# spine registers go to the spine leaf of the nearest tap. Spare flops stay
+# off the tree builder's sinks: those at the ends of the bands widened the
+# south band's tree to the die's corners and made its registers 50 ps later
+# (run spares-1). They hang on the nearest leaf once the tree is built.
 set partitions {}
+set spare_clocks {}
 foreach iterm $registers {
+  if {[string match spare_* [[$iterm getInst] getName]]} {
+    lappend spare_clocks $iterm
+    continue
+  }
   lassign [[$iterm getInst] getLocation] x y
   set nearest ""
   dict for {slice leaf} $htree_spine_leaves {
@@ -138,6 +146,23 @@ clock_tree_synthesis -clk_nets [dict values $htree_spine_nets] \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -dont_use_dummy_load
 detailed_placement
+
+# spare flops on the nearest leaf
+foreach iterm $spare_clocks {
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest ""
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  $iterm connect [[$nearest findITerm Y] getNet]
+}
+utl::report "spare flops hung on the nearest leaf: [llength $spare_clocks]"
 
 # the builder still hangs the south band on leaves of the row 3 trees: one
 # BUFx8 drove 14 registers over 128 um, with 99 ps of clock slew at TT against

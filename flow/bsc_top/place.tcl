@@ -29,6 +29,16 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# one tie cell beside each constant input: one cell had tied the lane number
+# of several slices and had 640 ps of slew (run top-signoff-1)
+foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [get_lib_cells $cell] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+
+# spares take their own tie cells, after the design's are repaired
+source flow/spares.tcl
+
 # spine scan chains, north to south: scan_in is on the north edge and scan_out on
 # the south edge, so each chain takes one strip of the spine by x and runs down it
 set flops {}
@@ -75,12 +85,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 buffer_scan_enable $scan_enable_fanout $scan_enable_buffer
 
-# one tie cell beside each constant input: one cell had tied the lane number
-# of several slices and had 640 ps of slew (run top-signoff-1)
-foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
-  set library [get_name [get_property [get_lib_cells $cell] library]]
-  repair_tie_fanout $library/$cell/$pin
-}
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
