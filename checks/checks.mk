@@ -29,11 +29,12 @@ check_flat = FLAT_TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v FLAT_SLICE_NET
 endif
 
 .PHONY: checks checks-layout checks-signoff scan-shift scan-shift-slice scan-shift-top xprop xprop-rtl xprop-netlist \
-  figures figures-slice figures-top flat-timing clock-figures spine-paths check-estimate top-ir wells
+  figures figures-slice figures-top flat-timing clock-figures spine-paths check-estimate top-ir wells \
+  spares spares-bad
 
 # the checks of the layout alone, and those that read the command's netlists,
 # parasitics and power
-checks_layout = scan-shift-slice scan-shift-top xprop-rtl xprop-netlist figures-slice figures-top wells
+checks_layout = scan-shift-slice scan-shift-top xprop-rtl xprop-netlist figures-slice figures-top wells spares
 checks_signoff = flat-timing clock-figures spine-paths top-ir
 
 # every check of a list runs, then the failed ones are named
@@ -161,3 +162,27 @@ check-estimate:
 	  CHECK_SPEF=$(CHECK_OUT)/estimate/bsc_top/estimate.spef \
 	  CHECK_NETLIST=$(CHECK_OUT)/estimate/bsc_top/netlist.v $(CHECK_OPENROAD) checks/estimate_parasitics.tcl \
 	  > $(CHECK_OUT)/estimate/bsc_top/estimate.log
+
+# spare groups of each level, listed with their cells and positions in
+# build/checks/spares/; spares-bad breaks a group four ways in memory, and
+# fails unless the check fails on each
+spares:
+	@mkdir -p $(CHECK_OUT)/spares
+	@status=0; for level in bsc_slice bsc_top; do \
+	  db=$$( [ $$level = bsc_slice ] && echo $(CHECK_SLICE_DB) || echo $(CHECK_TOP_DB) ); \
+	  SPARES_LEVEL=$$level SPARES_DB=$$db $(CHECK_OPENROAD) checks/spares.tcl > $(CHECK_OUT)/spares/$$level.txt 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|spares) ' $(CHECK_OUT)/spares/$$level.txt || { echo "FAIL  no result for $$level"; status=1; }; \
+	done; exit $$status
+
+spares-bad:
+	@mkdir -p $(CHECK_OUT)/spares
+	@status=0; for fault in drop untie supply load; do \
+	  if SPARES_BREAK=$$fault SPARES_LEVEL=bsc_slice SPARES_DB=$(CHECK_SLICE_DB) $(CHECK_OPENROAD) checks/spares.tcl \
+	      > $(CHECK_OUT)/spares/bad_$$fault.txt 2>&1; then \
+	    echo "FAIL  spare check passes with fault $$fault"; status=1; \
+	  elif grep -q '^FAIL' $(CHECK_OUT)/spares/bad_$$fault.txt; then \
+	    echo "pass  spare check fails with fault $$fault: $$(grep -m1 '^FAIL' $(CHECK_OUT)/spares/bad_$$fault.txt)"; \
+	  else \
+	    echo "FAIL  spare check stopped without a verdict with fault $$fault"; status=1; \
+	  fi; \
+	done; exit $$status

@@ -187,6 +187,11 @@ if not chains:
     print(f"FAIL  {arguments.top} has no scan_in port")
     sys.exit(1)
 for name, (module_chains, unchained) in traced.items():
+    module = modules[name]
+    spares = [instance[1] for instance in module.instances if is_flop(instance[0]) and instance[1].startswith("spare_")]
+    loose = [flop for flop in unchained if flop.startswith("spare_")]
+    print(f"{'FAIL' if loose or not spares else 'pass'}  {name}: {len(spares) - len(loose)} of {len(spares)} spare flops on chains")
+    failures += bool(loose) or not spares
     if unchained:
         print(f"FAIL  {len(unchained)} scan flops of {name} on no chain, e.g. {unchained[0]}")
         failures += 1

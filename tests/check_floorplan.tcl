@@ -77,6 +77,27 @@ judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}]
 
 # macros in the placed slice
 set block [open_block $placed]
+
+# utilization of the placed slice with and without its spare groups, over
+# the same area as at the start
+set placed_area 0.0
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set area [expr {[$box getDX] * double([$box getDY])}]
+  set placed_area [expr {$placed_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  }
+}
+set free_area [expr {$core_area - $kept_area}]
+puts [format "placed: utilization %.2f%% with spares, %.2f%% without (%d spare cells, %.1f um2)" \
+  [expr {100.0 * $placed_area / $free_area}] [expr {100.0 * ($placed_area - $spare_area) / $free_area}] \
+  $spare_count [expr {$spare_area / $dbu / $dbu}]]
+judge [expr {$spare_count > 0}] "spare cells placed: $spare_count"
 set die [$block getDieArea]
 set width [expr {[$die dx] / $dbu}]
 set height [expr {[$die dy] / $dbu}]
@@ -269,6 +290,7 @@ set plain [llength [lsearch -all -glob [lmap inst [$block getInsts] { [$inst get
 set scan_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
 judge [expr {$plain == 0}] "flops without scan: $plain"
 set chained 0
+set chained_spares 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set input [$block findBTerm "scan_in\[$chain\]"]
   set output [$block findBTerm "scan_out\[$chain\]"]
@@ -282,6 +304,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   while {[llength $next] == 1} {
     incr length
     set flop [lindex $next 0 1]
+    if {[string match spare_* [$flop getName]]} {
+      incr chained_spares
+    }
     set found [chain_next [[$flop findITerm QN] getNet]]
     set next [lsearch -all -inline -index 0 $found flop]
     set end ""
@@ -296,7 +321,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   judge [expr {$end eq [$output getName] && [llength $next] == 0 && $length <= $scan_chain_limit}] \
     "chain $chain: $length flops from scan_in\[$chain\] to $end (limit $scan_chain_limit)"
 }
+set spare_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] {
+  expr {[string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : ""} }] spare_*]]
 judge [expr {$chained == $scan_flops && $scan_flops > 0}] "scan flops on chains: $chained of $scan_flops"
+judge [expr {$chained_spares == $spare_flops && $spare_flops > 0}] \
+  "spare flops on chains: $chained_spares of $spare_flops; design flops on chains: [expr {$chained - $chained_spares}] of [expr {$scan_flops - $spare_flops}]"
 
 if {$failures} {
   puts "floorplan check: $failures failed"
