@@ -61,11 +61,29 @@ proc read_flat_design {} {
   foreach inst $slices {
     read_spef -path $inst $slice_spef
   }
-  with_output_to_variable annotation { report_parasitic_annotation }
-  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  judge [expr {[info exists unannotated] && [info exists partial] && $unannotated == 0 && $partial == 0}] \
-    [format "parasitics: %s unannotated and %s partially unannotated drivers" \
-      [expr {[info exists unannotated] ? $unannotated : "?"}] [expr {[info exists partial] ? $partial : "?"}]]
+  # an output pin on no net, such as a spare gate's, has nothing to annotate
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set section ""
+  set unannotated 0
+  set open_outputs 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
+      set section full
+      set listed_full $count
+    } elseif {[regexp {Found (\d+) partially unannotated drivers} $line -> count]} {
+      set section partial
+      set partial $count
+    } elseif {$section eq "full" && [regexp {^\s*(\S+)\s*$} $line -> pin]} {
+      if {[[get_pins $pin] net] eq "NULL"} {
+        incr open_outputs
+      } else {
+        incr unannotated
+      }
+    }
+  }
+  set read_all [expr {[info exists listed_full] && [info exists partial] && $listed_full == $unannotated + $open_outputs}]
+  judge [expr {$read_all && $unannotated == 0 && $partial == 0}] \
+    [format "parasitics: %s unannotated and %s partially unannotated drivers, %d outputs on no net left out" \
+      [expr {$read_all ? $unannotated : "?"}] [expr {[info exists partial] ? $partial : "?"}] $open_outputs]
   set ::clock_tree_built 1
 }

@@ -129,11 +129,11 @@ foreach group [lsort -integer [dict keys $groups]] {
 }
 judge $complete "every group holds its full mix"
 
-# share of the level's own standard-cell area, taps and end caps aside
+# share of the level's own standard-cell area, taps, fill and decap aside
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 puts [format "spares %s: %d groups, %d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
