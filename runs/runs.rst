@@ -842,3 +842,25 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - 4,572
      - closure_10.rst
+   * - spares-1
+     - both
+     - first forms of the spare stage on closure-10's synthesis: slice sign-off twice (hold at FF +1.4 ps with a corner group at the head of chain 0, +6.4 ps with the kept pattern), top to the tree stage (155 groups with the first pattern; with 55, spare flops as the tree builder's sinks gave 110.7 ps of spine skew, 70.6 ps once hung on the nearest leaf after the tree)
+     - -11.8
+     - -459.0
+     - +9.9
+     - \-
+     - \-
+     - 28,434 placed
+     - \-
+     - spares_1.rst
+   * - spares-2
+     - both
+     - whole run with spare groups (20 in the slice, 55 in the spine), signoff --record at both levels: slice SIGNOFF PASS, top SIGNOFF OPEN with only ir and lvs (tool rows), both rows of runs/signoff.csv written; two ECO rounds; every project check passes
+     - +23.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 32,579
+     - 4,640
+     - spares_2.rst

@@ -3,30 +3,30 @@ bsc_slice,bench_cycles,27016
 bsc_slice,bench_group_cycles,768
 bsc_slice,bench_header_latency_cycles,9
 bsc_slice,bench_short_group_cycles,383
-bsc_slice,cell_area_um2,3973.25
+bsc_slice,cell_area_um2,3994.48
 bsc_slice,core_area_um2,17342
 bsc_slice,die_area_um2,17397.1
 bsc_slice,excepted_endpoints,0
 bsc_slice,exceptions,3
-bsc_slice,hold_slack_ns,0.00683
+bsc_slice,hold_slack_ns,0.006365
 bsc_slice,period_ns,1
-bsc_slice,power_mw,46.3865
-bsc_slice,setup_slack_ns,0.072232
+bsc_slice,power_mw,46.4214
+bsc_slice,setup_slack_ns,0.088468
 bsc_slice,synth_cells,26258
-bsc_slice,timed_endpoints,20982
-bsc_slice,wire_length_um,209914
+bsc_slice,timed_endpoints,21022
+bsc_slice,wire_length_um,210258
 bsc_top,bench_cycles,27122
 bsc_top,bench_group_cycles,768
 bsc_top,bench_short_group_cycles,768
-bsc_top,cell_area_um2,4571.5
+bsc_top,cell_area_um2,4639.52
 bsc_top,core_area_um2,166392
 bsc_top,die_area_um2,166898
 bsc_top,excepted_endpoints,0
 bsc_top,exceptions,3
-bsc_top,hold_slack_ns,0.009096
+bsc_top,hold_slack_ns,0.009346
 bsc_top,period_ns,1
-bsc_top,power_mw,393.069
-bsc_top,setup_slack_ns,0.029053
+bsc_top,power_mw,393.428
+bsc_top,setup_slack_ns,0.023428
 bsc_top,synth_cells,24883
-bsc_top,timed_endpoints,26256
-bsc_top,wire_length_um,617797
+bsc_top,timed_endpoints,26366
+bsc_top,wire_length_um,610755
