@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it (R1 to R7). A second reading of the plan against the requirements added S1 and S2. The mirrored north macros, the slice's own clock tree and the power grid on M8 and M9 were reviewed in the same way once they were planned (T1 to T6). A claim from that review that the 256x128 view is 67.2 um tall did not hold for the installed LEF, which is 16.72 x 84 um. The lane pipe's ready structure changed after the top's sign-off runs and was reviewed in the same way (U1, U2), and so were the third row pair of lanes 6 and 7 and the return advance's own reset register, which followed run closure-9 (U3, U4). Worked through and found sound there: rows leave reset from north to south, and a single row register's ready includes its own reset and the ready below it, so no word enters a register in reset; a pair takes a word in every cycle in which its ready is high, so a lane still moves one word a cycle; and one group separates two symbol-start words, so at most one start word lies between the symbol table's take at the head and its release at the port register. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The state column says whether that test or run has been seen to pass on the design as it stands, and names the run in the run table (runs/runs.rst).
+The plan was reviewed before design work by working concrete cases through it (R1 to R7). A second reading of the plan against the requirements added S1 and S2. The mirrored north macros, the slice's own clock tree and the power grid on M8 and M9 were reviewed in the same way once they were planned (T1 to T6). A claim from that review that the 256x128 view is 67.2 um tall did not hold for the installed LEF, which is 16.72 x 84 um. The lane pipe's ready structure changed after the top's sign-off runs and was reviewed in the same way (U1, U2), and so were the third row pair of lanes 6 and 7 and the return advance's own reset register, which followed run closure-9 (U3, U4). The spare cells of release 1.1 were reviewed against the flow and the checks as they stood at run closure-10 before they were built (V1 to V5). Worked through and found sound there: rows leave reset from north to south, and a single row register's ready includes its own reset and the ready below it, so no word enters a register in reset; a pair takes a word in every cycle in which its ready is high, so a lane still moves one word a cycle; and one group separates two symbol-start words, so at most one start word lies between the symbol table's take at the head and its release at the port register. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The state column says whether that test or run has been seen to pass on the design as it stands, and names the run in the run table (runs/runs.rst).
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +121,33 @@ The plan was reviewed before design work by working concrete cases through it (R
      - The advances and the egress register's accept take the reset from a register of their own, loaded with the south stage and one cycle later than it at the end of a reset. Nothing moves in that cycle, and no slice can offer a section word so soon after its own reset, so the ports behave as before.
      - top bench ``reset`` (two seeds) and ``minreset``; ``make spine-paths``
      - bench passes; ``make spine-paths`` reads 57.4 ps on slice 0's return and 87.4 ps on slice 1's, against 17.7 and 27.5 ps before (run closure-10). The worst path now starts at the egress skid register, and read -7.1 ps after the first ECO round
+   * - V1
+     - A spare flop without scan fails the placed slice's floorplan check, which rejects any flop that is not a scan flop, and an unchained scan flop fails that check and the scan shift check, in CI and in ``make signoff``.
+     - high
+     - Spare flops are SDFH scan flops like the design's own, stitched into the chains with the design's flops, which stay within 1,600 a chain and 36 chains. Both scan checks count spare flops by their name prefix and still fail on any flop off a chain.
+     - ``tests/check_floorplan.tcl`` in CI; ``make scan-shift``
+     - passes in run spares-2: CI's floorplan check on the placed slice (20 of 20 spare flops and 4,674 of 4,674 design flops on chains) and scan shift through all 36 chains (chains of at most 1,174 flops in the slice and 1,528 in the spine)
+   * - V2
+     - A spare flop with a tied clock has no clock arrival, which fails the clock figures, and a change that used it would add a sink to a tree balanced to 83.8 ps of skew against 100 ps.
+     - high
+     - Spare flops are on the clock from the stage on and hang on the nearest leaf, and they are not dont_touch, since the tree builder stops on a dont_touch flop.
+     - ``make clock-figures``
+     - passes in run spares-2: insertion at most 484.4 ps (a spare flop of the spine is the latest sink) and skew 83.9 ps over both levels; with the spare flops among the top's tree sinks, the spine's skew at the tree stage was 110.7 ps (run spares-1)
+   * - V3
+     - global_connect passes over dont_touch cells, and the slice's flow runs it again only at the final stage, so dont_touch spares would keep open supply pins and fail the command's grid item at both levels at the end of the run.
+     - high
+     - The spare stage runs global_connect after it creates the cells and before it sets dont_touch, and the spare check fails on any open supply pin of a spare or tie cell.
+     - ``make spares`` (fails with one supply pin opened, ``make spares-bad``); the command's grid item
+     - passes in run spares-2 at both levels, and ``make spares-bad`` sees the check fail with one supply pin opened; the command's grid item passes at both levels
+   * - V4
+     - The spares move the slice's cell area, endpoints and wire length against its row in runs/signoff.csv, so the slice gives SIGNOFF FAIL on its record item and the top's levels item fails with it.
+     - medium
+     - Both rows are written again by ``--record`` from a first clean run, the slice first, and the run that counts starts from the commit that holds them.
+     - the record item of the release run at both levels
+     - both rows written by ``--record`` in run spares-2, where the slice gave SIGNOFF PASS and the top SIGNOFF OPEN with only its two tool rows; the release run is still to come
+   * - V5
+     - A pending row for a structure finding on spares leaves the slice OPEN, the top's levels item open and ``--release`` failing at both levels.
+     - medium
+     - Spares that the structure item flags as constant outputs or unread inputs go under ``[[allow]]`` by name prefix with the reason, and an equiv or rtl finding on spares is fixed in the spare stage.
+     - the structure, equiv and rtl items of the release run
+     - the structure, equiv and rtl items pass at both levels in run spares-2 with no entry for the spares

@@ -3,7 +3,7 @@ Integration notes
 
 ``bsc_top`` is the block that chip integration places: the spine, eight hardened slices, the clock H-tree and the power grid, 234.144 x 712.8 um in ASAP7. It takes the spatial transform's eight lanes at its north edge and drives the 128-bit egress to the eCPRI framer at its south edge. The ports and their behaviour are specified in the interface manual. This document gives what the chip needs around the block: the port budgets, the clock entry and its insertion delay, reset, the test modes, power, and the views with the corners that they cover.
 
-Each figure names its run in the run table. The top is not signed off. In run closure-5, from which the views below come, it misses setup by 21.4 ps at SS on one lane's ready path inside the spine, while every port of the block and every slice port meets its budget in flat timing. The lane pipe has since been changed to shorten that path, and a trial of it (run lane-ready-1) meets the top's timing but not yet every slice budget. No views have been written from it.
+Each figure names its run in the run table. The top is not signed off: in run spares-2 every check that the sign-off command can judge passes, and the two that stay open are faults of the command, with checks of the project's own standing in (the README lists both). The views in the last section were written from closure-5's databases and have not yet been written again.
 
 Ports
 -----
@@ -84,18 +84,18 @@ Clock
 
 ``clk`` enters at the middle of the north edge (x = 117.084 um). The H-tree runs on M7 down the spine to the die centre, splits twice on M7 to the four slice rows and ends on M6 in one tap per slice at the slice's clock pin. The spine's local trees hang from the same taps.
 
-.. table:: clock at SS, extracted, from the clk pin (run closure-5)
+.. table:: clock at SS, extracted, from the clk pin (run spares-2)
 
    ============================================ ================= ========
    figure                                       measured          budget
    ============================================ ================= ========
-   insertion to the eight taps                  276.0 to 282.4 ps 320 ps
-   spread between the taps                      6.4 ps            20 ps
-   insertion to every flop and macro            at most 486.7 ps  595 ps
-   skew over every flop and macro, both levels  72.0 ps           100 ps
+   insertion to the eight taps                  277.9 to 278.7 ps 320 ps
+   spread between the taps                      0.8 ps            20 ps
+   insertion to every flop and macro            at most 484.4 ps  595 ps
+   skew over every flop and macro, both levels  83.9 ps           100 ps
    ============================================ ================= ========
 
-The neighbouring blocks that share the clock have an insertion delay of 595 ps. Every sink here is reached within 486.7 ps, so the chip's tree can bring ``clk`` up to 108 ps later than the neighbours' clock pins and still keep every sink within 595 ps. Without that delay the block's registers are clocked earlier than the neighbours' by the difference in insertion, and the chip's timing of the lanes and the egress must count it. The Liberty view carries the insertion as the minimum and maximum clock tree path of its clock pin, 412.1 and 482.5 ps at SS and 280.3 and 328.4 ps at FF (run views-3), written without a driving cell on ``clk``.
+The neighbouring blocks that share the clock have an insertion delay of 595 ps. Every sink here is reached within 484.4 ps, so the chip's tree can bring ``clk`` up to 110 ps later than the neighbours' clock pins and still keep every sink within 595 ps. Without that delay the block's registers are clocked earlier than the neighbours' by the difference in insertion, and the chip's timing of the lanes and the egress must count it. The Liberty view carries the insertion as the minimum and maximum clock tree path of its clock pin, 412.1 and 482.5 ps at SS and 280.3 and 328.4 ps at FF (run views-3), written without a driving cell on ``clk``.
 
 There is one clock and no asynchronous input. The sign-off SDCs set 30 ps of setup and 8 ps of hold uncertainty and a 5% derate on cells and nets, early and late.
 
@@ -123,11 +123,29 @@ The shift SDC leaves ``test_mode`` free because OpenSTA passes no clock edge thr
    ===================== ====== ============================ ===============
    chains                count  flops per chain              run
    ===================== ====== ============================ ===============
-   ``4s`` to ``4s+3``    32     1,169, 1,169, 1,169, 1,167   closure-5
-   32 to 35              4      1,415, 1,415, 1,415, 1,412   closure-5
+   ``4s`` to ``4s+3``    32     1,174, 1,174, 1,174, 1,172   spares-2
+   32 to 35              4      1,528, 1,528, 1,528, 1,527   spares-2
    ===================== ====== ============================ ===============
 
-The longest chain has 1,415 flops, so one load takes 14.15 us at 100 MHz. The scan flops' outputs are inverted, and the interface manual, section Test, gives the resulting polarity at ``scan_out``.
+The chains include the spare flops. The longest chain has 1,528 flops, so one load takes 15.28 us at 100 MHz. The scan flops' outputs are inverted, and the interface manual, section Test, gives the resulting polarity at ``scan_out``.
+
+Spare cells
+-----------
+
+Both levels hold spare groups for changes made in metal only, after the base layers are fixed. Every group holds a NAND2x1, a NOR2x1, two INVx1, a BUFx2, an AO22x1, an XOR2x1, an SDFHx1 scan flop and a TIELOx1, all RVT, placed side by side. Every point of each level's standard-cell area lies within 20 um of a group's centre, so a fix finds a group near the logic that it changes.
+
+.. table:: spare groups (run spares-2)
+
+   ===================== ======= ====== ======== ==================================
+   level                 groups  cells  area     where
+   ===================== ======= ====== ======== ==================================
+   bsc_slice, each copy  20      180    21.0 um2 the west strip, the channels and the middle band
+   spine                 55      495    57.7 um2 one column down the spine, a row along each band
+   ===================== ======= ====== ======== ==================================
+
+The cells of group ``N`` are named ``spare_N_tie``, ``spare_N_nand2``, ``spare_N_nor2``, ``spare_N_inv0``, ``spare_N_inv1``, ``spare_N_buf``, ``spare_N_ao22``, ``spare_N_xor2`` and ``spare_N_flop``. Every gate input is on the group's tie net ``spare_N_low``, the gate outputs are open, and the gates and the tie cell are dont_touch in the databases. The flop's D is on the tie net, its SE on ``scan_en`` and its clock on a leaf of the tree, and it is stitched into a scan chain, so its QN net ``spare_N_flop_qn`` drives the next flop's SI. ``make spares`` lists the groups of both levels with their cells and centres in build/checks/spares/.
+
+A metal-only change takes the inputs that it needs off the tie net and onto the design's nets, and gives the gate's output its loads. It uses a flop by moving D to the new logic and adding loads to the QN net, which keeps driving the next SI, so the chain and the clock tree stay as they are. The change clears dont_touch on the cells that it uses, routes only the nets that it changed and leaves every cell where it is. A change inside the slice applies to all eight copies, since they share one layout.
 
 Power
 -----
@@ -141,12 +159,12 @@ The static drop limit of 3% of the supply is shared between the levels, 0.5% ins
    ======================== ========== ============= ===============
    level                    power      static drop   run
    ======================== ========== ============= ===============
-   bsc_slice, each copy     46.4 mW    0.40%         closure-5
-   bsc_top, whole die       391.3 mW   1.42%, 1.29%  closure-5
+   bsc_slice, each copy     46.4 mW    0.39%         spares-2
+   bsc_top, whole die       393.4 mW   1.46%, 1.30%  spares-2
    spine cells alone        20.2 mW    \-            closure-5
    ======================== ========== ============= ===============
 
-The sign-off command feeds each slice's current into the top's grid at a single node and reads 8.06% on VDD and 8.30% on VSS (run closure-5). The top's figures in the table are the project's own analysis (checks/top_ir.py), which spreads each slice's current over the points where the top's vias land on its M5 straps, for VDD and VSS. With the slice's own 0.40% the worst slice strap sees 1.54% and 1.67%.
+The sign-off command feeds each slice's current into the top's grid at a single node and reads 8.07% on VDD and 8.31% on VSS (run spares-2). The top's figures in the table are the project's own analysis (checks/top_ir.py), which spreads each slice's current over the points where the top's vias land on its M5 straps, for VDD and VSS. With the slice's own drop the worst slice strap sees 1.53% and 1.65% (run spares-2).
 
 Views and corners
 -----------------

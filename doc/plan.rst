@@ -153,6 +153,30 @@ Test
 
 The slice has four scan chains and the spine four, 36 in all, each of at most 1,600 flops, so a slice holds at most 6,400 flops. Chains are stitched by placement, and the slice chains end at slice pins.
 
+Spare cells
+-----------
+
+Both levels carry spare groups for metal-only changes after the base layers are taped out. flow/spares.tcl places them after global placement and before legalization, scan stitching and the clock tree, with each level's pitch in flow/NAME/spares.tcl. It samples the standard-cell area on a 1 um grid (the rows less macros, their halos and placement blockages) and lays a regular pattern of points over the die, centred on it. A point within a quarter pitch of the cell area takes a group at the nearest sample, and the points on macros are dropped. Where a sample is then still more than 17 um from a group, such as at the end of a channel between macros, a group goes to the sample near it that brings most of the rest within reach. The 3 um below the 20 um target leave room for legalization. The slice uses a 24 um pitch both ways. The spine column is 28 um wide between the slices' halos and holds one column of points down its middle, which covers it when they stand at most 19.3 um apart. Its pitch along the column is the largest below that which also puts a row of points on the middle of each band (18.33 um), and the bands take a point every 28 um.
+
+.. table:: spare group
+
+   =========== ===================================================================
+   cell        use in a change
+   =========== ===================================================================
+   NAND2x1     a missing term, and with the inverters any two-input function
+   NOR2x1      the same with the other polarity, such as an enable held off by either of two conditions
+   INVx1 (2)   a polarity fix, or a delay pair on a hold fix
+   BUFx2       a repeater on a net that the change lengthens
+   AO22x1      a two-input multiplexer or an and-or of two terms, the usual shape of a changed load enable or next state
+   XOR2x1      a comparison, a parity bit or a conditional inversion
+   SDFHx1      a missing pipeline stage or state bit, the same scan flop as the design's own
+   TIELOx1     holds every input of the group low
+   =========== ===================================================================
+
+The cells take the threshold flavour that the level uses most at the stage, which is RVT at both levels. Every input is tied low through the group's tie cell, and the gates and the tie cell are dont_touch. The stage connects the supplies before it sets dont_touch, because global_connect passes over dont_touch cells.
+
+The spare flop is not dont_touch, since the tree builder stops on a dont_touch flop. Its clock pin is on the clock from the start, so it hangs on a leaf like the design's flops, the clock figures include it, and a change that uses it adds no sink to the tree. In the slice it is one of the tree's sinks. At the top the tree builder is given the design's registers only, and each spare flop then goes to the nearest leaf, with a copy of that leaf beside it when the leaf is more than 30 um away, as for the design's registers. The spare flops at the ends of the bands lie up to 110 um from any register, and as sinks of the builder they widened the south band's trees to the die's corners, which made the egress registers 50 ps later and the spine's skew 110.7 ps at the tree stage against 68.4 ps in closure-10 (run spares-1). Its D input is tied low, its SE input is on ``scan_en``, and it is stitched into the chains with the design's flops. A stitched spare is shifted by every scan load like any other flop, and a change that uses it only moves D and adds loads to QN, so no chain is broken and remade in metal and no shift path changes its timing. The cost is one more flop a group on the chains, which stay within 1,600. Until it is used, a spare flop's QN drives only the next flop's SI.
+
 Floorplan
 ---------
 
