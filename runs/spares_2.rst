@@ -37,7 +37,13 @@ The worst setup path is the one of closure-10, from lane 7's ``head_start`` in t
 Flat timing
 -----------
 
-The first pass of flat timing failed on its own parasitics line, which counted the 1,505 open outputs of the spare gates (7 a group, 20 groups in each of the 8 slices and 55 in the spine) as unannotated drivers. An output on no net has nothing to annotate, so the check now leaves such pins out, and still fails on any driver of a net that the SPEF does not cover. Every other line passed on the first pass.
+The first pass of flat timing failed on its own parasitics line, which counted the 1,505 open outputs of the spare gates (7 a group, 20 groups in each of the 8 slices and 55 in the spine) as unannotated drivers. An output on no net has nothing to annotate, so the check now leaves such pins out, and still fails on any driver of a net that the SPEF does not cover. With one net's parasitics taken out of a copy of the slice's SPEF, the changed line fails as it should:
+
+.. code-block:: text
+
+   FAIL  parasitics: 8 unannotated and 0 partially unannotated drivers, 1505 outputs on no net left out
+
+Every other line passed on the first pass, and the second pass, with the change, passed whole.
 
 Figures
 -------
