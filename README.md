@@ -57,7 +57,7 @@ Mutants of the top: the top bench catches 29 of 30. The survivor changes the con
 
     make ci
 
-It runs the model's unit tests, checks that tests/cases/ matches its generator, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through placement, runs `signoff run --early` on the placed slice and on the synthesized top, and holds the placed slice to its floorplan and scan targets, in about ten minutes. `make signoff THREADS=8 TOP_THREADS=7` rebuilds both levels from the RTL to GDS, runs the command on each and the project's own checks (`make checks`, checks/checks.mk), and fails if any of them fails, in about four and a half hours on 15 cores. `make views` writes the hand-off views of both levels, which doc/integration.rst lists with the rest of what the chip needs. The build folder is `build/`.
+It runs the model's unit tests, checks that tests/cases/ matches its generator, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through placement, runs `signoff run --early` on the placed slice and on the synthesized top, and holds the placed slice to its floorplan and scan targets, in about ten minutes. `make signoff THREADS=8 TOP_THREADS=8` rebuilds both levels from the RTL to GDS, runs the command on each and the project's own checks (`make checks`, checks/checks.mk), and fails if any of them fails, in about four and a half hours on 15 cores. The placer and router give the same layout only at the same thread counts, and the rows of runs/signoff.csv, which the record item compares, come from a run at these two. `make views` writes the hand-off views of both levels, which doc/integration.rst lists with the rest of what the chip needs. The build folder is `build/`.
 
 The flow needs OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy and the klayout module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command, configured by signoff/bsc_slice.toml and signoff/bsc_top.toml. doc/plan.rst is the specification with the floorplan and clocking, doc/interface.rst the interface manual, doc/design_review.rst the review table, and runs/ the table of runs with a record of each run that decided something.
 
