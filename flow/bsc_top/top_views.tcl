@@ -24,8 +24,27 @@ if {[info exists ::env(MODE)]} {
 
 # the final stage's extraction; the kit has one set of rules for every corner
 read_spef $build_dir/6_final.spef
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+
+# a spare gate's output pin is on no net and has nothing to annotate
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set section ""
+set unannotated {}
+set open_outputs 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {Found (\d+) unannotated drivers} $line -> listed]} {
+    set section full
+  } elseif {[regexp {Found (\d+) partially unannotated drivers} $line -> partial]} {
+    set section partial
+  } elseif {$section eq "full" && [regexp {^\s*(\S+)\s*$} $line -> pin]} {
+    if {[[get_pins $pin] net] ne "NULL"} {
+      lappend unannotated $pin
+    } else {
+      incr open_outputs
+    }
+  }
+}
+if {![info exists listed] || ![info exists partial] || $listed != [llength $unannotated] + $open_outputs
+    || [llength $unannotated] || $partial} {
   error "$build_dir/6_final.spef leaves drivers unannotated:\n$annotation"
 }
 
