@@ -126,28 +126,28 @@ The plan was reviewed before design work by working concrete cases through it (R
      - high
      - Spare flops are SDFH scan flops like the design's own, stitched into the chains with the design's flops, which stay within 1,600 a chain and 36 chains. Both scan checks count spare flops by their name prefix and still fail on any flop off a chain.
      - ``tests/check_floorplan.tcl`` in CI; ``make scan-shift``
-     - passes in run spares-2: CI's floorplan check on the placed slice (20 of 20 spare flops and 4,674 of 4,674 design flops on chains) and scan shift through all 36 chains (chains of at most 1,174 flops in the slice and 1,528 in the spine)
+     - passes in runs spares-2 and release-1.1: CI's floorplan check on the placed slice (20 of 20 spare flops and 4,674 of 4,674 design flops on chains) and scan shift through all 36 chains (chains of at most 1,174 flops in the slice and 1,528 in the spine)
    * - V2
      - A spare flop with a tied clock has no clock arrival, which fails the clock figures, and a change that used it would add a sink to a tree balanced to 83.8 ps of skew against 100 ps.
      - high
      - Spare flops are on the clock from the stage on and hang on the nearest leaf, and they are not dont_touch, since the tree builder stops on a dont_touch flop.
      - ``make clock-figures``
-     - passes in run spares-2: insertion at most 484.4 ps (a spare flop of the spine is the latest sink) and skew 83.9 ps over both levels; with the spare flops among the top's tree sinks, the spine's skew at the tree stage was 110.7 ps (run spares-1)
+     - passes in runs spares-2 and release-1.1: insertion at most 484.4 ps (a spare flop of the spine is the latest sink) and skew 83.9 ps over both levels; with the spare flops among the top's tree sinks, the spine's skew at the tree stage was 110.7 ps (run spares-1)
    * - V3
      - global_connect passes over dont_touch cells, and the slice's flow runs it again only at the final stage, so dont_touch spares would keep open supply pins and fail the command's grid item at both levels at the end of the run.
      - high
      - The spare stage runs global_connect after it creates the cells and before it sets dont_touch, and the spare check fails on any open supply pin of a spare or tie cell.
      - ``make spares`` (fails with one supply pin opened, ``make spares-bad``); the command's grid item
-     - passes in run spares-2 at both levels, and ``make spares-bad`` sees the check fail with one supply pin opened; the command's grid item passes at both levels
+     - passes in runs spares-2 and release-1.1 at both levels, and ``make spares-bad`` sees the check fail with one supply pin opened on the final slice of either run; the command's grid item passes at both levels
    * - V4
      - The spares move the slice's cell area, endpoints and wire length against its row in runs/signoff.csv, so the slice gives SIGNOFF FAIL on its record item and the top's levels item fails with it.
      - medium
      - Both rows are written again by ``--record`` from a first clean run, the slice first, and the run that counts starts from the commit that holds them.
      - the record item of the release run at both levels
-     - both rows written by ``--record`` in run spares-2, where the slice gave SIGNOFF PASS and the top SIGNOFF OPEN with only its two tool rows; the release run is still to come
+     - both rows written by ``--record`` in run spares-2; in run release-1.1 the record item passes at both levels, the slice gives SIGNOFF PASS and the top SIGNOFF OPEN with only its two tool rows
    * - V5
      - A pending row for a structure finding on spares leaves the slice OPEN, the top's levels item open and ``--release`` failing at both levels.
      - medium
      - Spares that the structure item flags as constant outputs or unread inputs go under ``[[allow]]`` by name prefix with the reason, and an equiv or rtl finding on spares is fixed in the spare stage.
      - the structure, equiv and rtl items of the release run
-     - the structure, equiv and rtl items pass at both levels in run spares-2 with no entry for the spares
+     - the structure, equiv and rtl items pass at both levels in runs spares-2 and release-1.1 and in ``--release`` of both levels (runs slice-release-2 and top-release-3) with no entry for the spares; ``--release`` passes the slice and fails the top only on its two tool rows

@@ -3,7 +3,7 @@ Integration notes
 
 ``bsc_top`` is the block that chip integration places: the spine, eight hardened slices, the clock H-tree and the power grid, 234.144 x 712.8 um in ASAP7. It takes the spatial transform's eight lanes at its north edge and drives the 128-bit egress to the eCPRI framer at its south edge. The ports and their behaviour are specified in the interface manual. This document gives what the chip needs around the block: the port budgets, the clock entry and its insertion delay, reset, the test modes, power, and the views with the corners that they cover.
 
-Each figure names its run in the run table. The top is not signed off: in run spares-2 every check that the sign-off command can judge passes, and the two that stay open are faults of the command, with checks of the project's own standing in (the README lists both). The views in the last section were written from closure-5's databases and have not yet been written again.
+This document describes release 1.1. Each figure names its run in the run table, and most come from run release-1.1, the build of the release. The top is not signed off: in that run every check that the sign-off command can judge passes, and the two that stay open are faults of the command, with checks of the project's own standing in (the README lists both). The views in the last section were written from the same build (run views-4).
 
 Ports
 -----
@@ -75,7 +75,7 @@ Every pin is on M5, 0.024 um wide and 0.288 um deep at the die edge, on a pitch 
      - 500 / 0 ps
      - 5 fF
 
-In shift (10 ns) every input is driven by BUFx4_ASAP7_75t_R, every output carries 5 fF, and every port has 3,000 ps outside with a minimum of 0 ps. In the LEF view of run views-1 the lane pins lie between x = 56.4 and 177.8 um on the north edge, with ``rst_n``, ``test_mode``, ``scan_en`` and ``clk`` at the middle. The egress pins lie between x = 103.9 and 130.1 um on the south edge and the chain outputs between 131.2 and 137.9 um.
+In shift (10 ns) every input is driven by BUFx4_ASAP7_75t_R, every output carries 5 fF, and every port has 3,000 ps outside with a minimum of 0 ps. In the LEF view of run views-4 the lane pins lie between x = 56.4 and 177.0 um on the north edge and the chain inputs between 69.7 and 177.8 um, with ``rst_n``, ``test_mode``, ``scan_en`` and ``clk`` at the middle. The egress pins lie between x = 103.9 and 130.0 um on the south edge and the chain outputs between 131.2 and 137.9 um.
 
 The 400 ps on the lanes assume that the transform abuts the north edge, and the 500 ps on the egress that the framer is two blocks away. Each lane enters a skid register in the north band, and the egress leaves a register in the south band.
 
@@ -84,7 +84,7 @@ Clock
 
 ``clk`` enters at the middle of the north edge (x = 117.084 um). The H-tree runs on M7 down the spine to the die centre, splits twice on M7 to the four slice rows and ends on M6 in one tap per slice at the slice's clock pin. The spine's local trees hang from the same taps.
 
-.. table:: clock at SS, extracted, from the clk pin (run spares-2)
+.. table:: clock at SS, extracted, from the clk pin (run release-1.1)
 
    ============================================ ================= ========
    figure                                       measured          budget
@@ -95,7 +95,7 @@ Clock
    skew over every flop and macro, both levels  83.9 ps           100 ps
    ============================================ ================= ========
 
-The neighbouring blocks that share the clock have an insertion delay of 595 ps. Every sink here is reached within 484.4 ps, so the chip's tree can bring ``clk`` up to 110 ps later than the neighbours' clock pins and still keep every sink within 595 ps. Without that delay the block's registers are clocked earlier than the neighbours' by the difference in insertion, and the chip's timing of the lanes and the egress must count it. The Liberty view carries the insertion as the minimum and maximum clock tree path of its clock pin, 412.1 and 482.5 ps at SS and 280.3 and 328.4 ps at FF (run views-3), written without a driving cell on ``clk``.
+The neighbouring blocks that share the clock have an insertion delay of 595 ps. Every sink here is reached within 484.4 ps, so the chip's tree can bring ``clk`` up to 110 ps later than the neighbours' clock pins and still keep every sink within 595 ps. Without that delay the block's registers are clocked earlier than the neighbours' by the difference in insertion, and the chip's timing of the lanes and the egress must count it. The Liberty view carries the insertion to the spine's own registers as the minimum and maximum clock tree path of its clock pin, 397.9 and 480.2 ps at SS and 272.3 and 326.6 ps at FF for the rising edge (run views-4), written without a driving cell on ``clk``.
 
 There is one clock and no asynchronous input. The sign-off SDCs set 30 ps of setup and 8 ps of hold uncertainty and a 5% derate on cells and nets, early and late.
 
@@ -123,8 +123,8 @@ The shift SDC leaves ``test_mode`` free because OpenSTA passes no clock edge thr
    ===================== ====== ============================ ===============
    chains                count  flops per chain              run
    ===================== ====== ============================ ===============
-   ``4s`` to ``4s+3``    32     1,174, 1,174, 1,174, 1,172   spares-2
-   32 to 35              4      1,528, 1,528, 1,528, 1,527   spares-2
+   ``4s`` to ``4s+3``    32     1,174, 1,174, 1,174, 1,172   release-1.1
+   32 to 35              4      1,528, 1,528, 1,528, 1,527   release-1.1
    ===================== ====== ============================ ===============
 
 The chains include the spare flops. The longest chain has 1,528 flops, so one load takes 15.28 us at 100 MHz. The scan flops' outputs are inverted, and the interface manual, section Test, gives the resulting polarity at ``scan_out``.
@@ -134,7 +134,7 @@ Spare cells
 
 Both levels hold spare groups for changes made in metal only, after the base layers are fixed. Every group holds a NAND2x1, a NOR2x1, two INVx1, a BUFx2, an AO22x1, an XOR2x1, an SDFHx1 scan flop and a TIELOx1, all RVT, placed side by side. Every point of each level's standard-cell area lies within 20 um of a group's centre, so a fix finds a group near the logic that it changes.
 
-.. table:: spare groups (run spares-2)
+.. table:: spare groups (run release-1.1)
 
    ===================== ======= ====== ======== ==================================
    level                 groups  cells  area     where
@@ -159,12 +159,12 @@ The static drop limit of 3% of the supply is shared between the levels, 0.5% ins
    ======================== ========== ============= ===============
    level                    power      static drop   run
    ======================== ========== ============= ===============
-   bsc_slice, each copy     46.4 mW    0.39%         spares-2
-   bsc_top, whole die       393.4 mW   1.46%, 1.30%  spares-2
+   bsc_slice, each copy     46.4 mW    0.39%         release-1.1
+   bsc_top, whole die       393.4 mW   1.46%, 1.30%  release-1.1
    spine cells alone        20.2 mW    \-            closure-5
    ======================== ========== ============= ===============
 
-The sign-off command feeds each slice's current into the top's grid at a single node and reads 8.07% on VDD and 8.31% on VSS (run spares-2). The top's figures in the table are the project's own analysis (checks/top_ir.py), which spreads each slice's current over the points where the top's vias land on its M5 straps, for VDD and VSS. With the slice's own drop the worst slice strap sees 1.53% and 1.65% (run spares-2).
+The sign-off command feeds each slice's current into the top's grid at a single node and reads 8.07% on VDD and 8.31% on VSS (run release-1.1). The top's figures in the table are the project's own analysis (checks/top_ir.py), which spreads each slice's current over the points where the top's vias land on its M5 straps, for VDD and VSS. With the slice's own drop the worst slice strap sees 1.53% and 1.65% (run release-1.1).
 
 Views and corners
 -----------------
@@ -200,22 +200,26 @@ Views and corners
    FF     0.77 V   0 C          hold
    ====== ======== ============ ==========================================
 
-Each Liberty view is written in a session that holds only its own corner, with the slices' Liberty of that corner, the extracted parasitics and a clock without a driving cell, because a driving cell on ``clk`` would be counted into every arc. No case analysis is set, so the view holds the arcs of both modes. The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction. The top's SDCs are its sign-off SDCs as read on the final database, with the register that the port budgets count from written out by name, so they need no procedure of the sign-off command. Read on the final database at SS and FF, the func SDC gives the same worst setup and hold slack as the committed one (-105.8 and +6.3 ps, run views-1). The slice's SDCs are the committed ones, which find that register with the sign-off command's port-budget procedure.
+Each Liberty view is written in a session that holds only its own corner, with the slices' Liberty of that corner, the extracted parasitics and a clock without a driving cell, because a driving cell on ``clk`` would be counted into every arc. No case analysis is set, so the view holds the arcs of both modes. The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction. The top's SDCs are its sign-off SDCs as read on the final database, with the register that the port budgets count from written out by name, so they need no procedure of the sign-off command. Read on the final database with the extraction, the slices' budget view at SS and their FF view, the written func SDC gives the same worst setup and hold slack as the committed one (-24.4 and +9.4 ps, run views-4). That setup figure is no sign-off figure: it is lane 7's ``in_ready`` path timed against the budget view, which gives the slice's output the whole of its budget. The slice's SDCs are the committed ones, which find that register with the sign-off command's port-budget procedure.
 
 The netlists hold the fill and tap cells, which have no Liberty view, so a timing tool links them as empty cells. The top's LEF view blocks every layer from M1 to M9 over the whole block, so no chip wiring crosses it. The slice's LEF view blocks M1 to M5.
 
-.. table:: Liberty arcs against flat timing of the same path, without derate or a driving cell on clk (run views-1)
+.. table:: Liberty arcs against flat timing of the same path, without derate or a driving cell on clk (run views-4)
 
-   ================================================= ====== ========= ========= ==========
-   arc                                               corner Liberty   flat      difference
-   ================================================= ====== ========= ========= ==========
-   slice ``clk`` to ``section_data[0]`` of u_slice_3 SS     305.2 ps  306.4 ps  -1.2 ps
-   slice ``clk`` to ``section_data[0]`` of u_slice_3 FF     172.8 ps  173.4 ps  -0.6 ps
-   top ``clk`` to ``egress_data[0]`` at 10 fF        SS     587.8 ps  588.5 ps  -0.7 ps
-   top ``clk`` to ``egress_data[0]`` at 10 fF        FF     373.0 ps  373.5 ps  -0.5 ps
-   top ``lane_data[0]`` setup to ``clk``, falling    SS     -188.5 ps -188.5 ps 0.0 ps
-   top ``lane_data[0]`` setup to ``clk``, falling    FF     -183.7 ps -183.7 ps 0.0 ps
-   ================================================= ====== ========= ========= ==========
+   ============================================================= ====== ========= ========= ==========
+   arc                                                           corner Liberty   flat      difference
+   ============================================================= ====== ========= ========= ==========
+   top ``clk`` through u_slice_3 ``section_data[0]`` to its load SS     550.1 ps  552.0 ps  -1.9 ps
+   top ``clk`` through u_slice_3 ``section_data[0]`` to its load FF     368.9 ps  370.1 ps  -1.2 ps
+   top ``clk`` to ``egress_data[0]`` at 10 fF, latest, rising    SS     622.2 ps  622.6 ps  -0.4 ps
+   top ``clk`` to ``egress_data[0]`` at 10 fF, latest, rising    FF     394.5 ps  394.9 ps  -0.4 ps
+   top ``clk`` to ``egress_data[0]`` at 10 fF, earliest, rising  SS     622.2 ps  600.4 ps  +21.8 ps
+   top ``clk`` to ``egress_data[0]`` at 10 fF, earliest, rising  FF     394.5 ps  382.5 ps  +12.0 ps
+   top ``lane_data[0]`` setup to ``clk``, rising                 SS     -233.7 ps -233.7 ps 0.0 ps
+   top ``lane_data[0]`` hold to ``clk``, rising                  FF     230.4 ps  230.4 ps  0.0 ps
+   ============================================================= ====== ========= ========= ==========
+
+The first two rows time the top's netlist and extraction with the slice's Liberty view against both netlists and both extractions, from ``clk`` at the top's pin to the spine gate that ``section_data[0]`` of u_slice_3 drives. The other rows time the top's Liberty view in a wrapper against the flat design, with the clock and the lane input at 0 ps slew. The setup and hold arcs and the latest clock-to-output agree within 2 ps. The view holds a single clock-to-output table for each output, and that table is the latest path's, so the earliest ``egress_data[0]`` leaves 12.0 ps sooner at FF than the view gives (21.8 ps at SS). A chip-level hold check on the egress must take that much off the view's clock-to-output, or time the block's netlist with its SPEF instead.
 
 Estimates
 ---------

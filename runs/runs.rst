@@ -864,3 +864,58 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - 32,579
      - 4,640
      - spares_2.rst
+   * - release-1.1
+     - both
+     - make signoff THREADS=8 TOP_THREADS=8 on a clean clone of 42b5aa4 with an empty build folder, 3 h 42 min: slice SIGNOFF PASS; top SIGNOFF OPEN with only ir and lvs (tool rows), record passing at both levels; every project check passes; the same figures as spares-2
+     - +23.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 32,579
+     - 4,640
+     - release_1_1.rst
+   * - slice-release-2
+     - slice
+     - signoff run --release on release-1.1's slice: SIGNOFF PASS, 29 passed
+     - +88.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 27,740
+     - 3,995
+     - release_1_1.rst
+   * - top-release-3
+     - top
+     - TOP_RELEASE_ROW
+     - +23.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 32,579
+     - 4,640
+     - release_1_1.rst
+   * - drc-seeds-1
+     - both
+     - signoff run --only drc with seeds 1 to 4 at each level on release-1.1's databases: 0 judged markers in each sample (40 of 198 windows in the slice, 346 of 1,728 in the top)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - release_1_1.rst
+   * - views-4
+     - both
+     - make views on release-1.1's build after the top's SPEF check left open spare outputs out; Liberty arcs within 2 ps of flat timing, except the earliest egress output, 12.0 ps sooner at FF than the view's single table
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1_1.rst

@@ -4,7 +4,7 @@ Mazzano-BSC is the uplink beamspace compression engine of a 64T64R radio unit. I
 
 ![routed top: eight slices beside the spine column, lane pins on the north edge, egress on the south edge](runs/pictures/bsc_top_route.png)
 
-Release 1.0 is commit 9ebf401. Release 1.1 adds spare cells at both levels for metal-only changes, on the design as closed in run closure-10. The figures below come from run spares-2 (runs/spares_2.rst), the first whole run with the spares, on the flow of commit 45b049d, unless a row names another run. Its sign-off of each level was run with `--record` and wrote both rows of runs/signoff.csv. The run that is to count for release 1.1, `make signoff` from a clean checkout of the commit that holds those rows with an empty build folder, and `--release` at both levels on it, have not been run yet.
+This README describes release 1.1, whose layout and figures come from commit 42b5aa4. Run release-1.1 built that commit with `make signoff THREADS=8 TOP_THREADS=8` from a clean checkout with an empty build folder, and then ran `signoff run --release` at both levels and the drc item on four further samples (runs/release_1_1.rst). Unless a row names another run, the figures below are from run release-1.1. It repeated run spares-2, the run that wrote both rows of runs/signoff.csv, figure for figure. Later commits change only documents and `make views`, so `make signoff` gives the same layout from them.
 
 ## Targets
 
@@ -12,35 +12,35 @@ Figures rest on the fakerams' typical-only Liberty wherever SRAM timing enters, 
 
 | target | limit | measured | run |
 |---|---|---|---|
-| header latency, last sample to section header | 16 cycles | 9 | spares-2, slice bench |
-| group interval at full load, all lanes in phase | 768 cycles | 768 | spares-2, top bench |
-| slice cells at K = 12 | about 26,000 | 26,258 synthesized, 27,740 placed | spares-2 |
-| spine cells | about 16,000 | 24,891 synthesized, 32,579 placed with the tree, repair and spares | spares-2 |
-| slice utilization at the start of placement | 53% | 53.26%, and 53.46% placed with spares against 53.16% without | spares-2, tests/check_floorplan.tcl |
-| slice setup at SS, hold at FF, extracted | 0 ps | +88.5 ps, +6.4 ps | spares-2 |
-| slice clock insertion and skew at SS, extracted | 240 ps, 50 ps | 175.3 ps, 16.5 ps | spares-2 |
-| slice static drop | 0.5% | 0.39% | spares-2 |
-| slice hold buffers | 8% of cell area | 2.09% | spares-2, checks/figures.tcl |
-| SLVT share | 25% of cells | 19.63% slice, 19.44% spine, 19.60% flat | spares-2, checks/figures.tcl |
-| top setup at SS, hold at FF, extracted | 0 ps | +23.4 ps, +9.3 ps | spares-2 |
-| top slew, capacitance and fanout | library limits, 320 ps slew at SS | met | spares-2 |
-| top clock pin slew at TT | 60 ps | met | spares-2 |
-| flat setup and hold, both levels, extracted | 0 ps | +23.4 ps, +6.4 ps; every boundary path meets hold, worst 52.0 ps at SS and 28.6 ps at FF | spares-2, make flat-timing |
-| slice port budgets in every placement | 150 ps outside | met, least margin 4.9 ps (in_*), in_ready 14.6 ps, section_ready 18.3 ps | spares-2, make flat-timing |
-| tap insertion and spread at SS, extracted | 320 ps, 20 ps | 277.9 to 278.7 ps, 0.8 ps | spares-2, make clock-figures |
-| insertion and skew over both levels at SS, extracted | 595 ps, 100 ps | at most 484.4 ps, 83.9 ps | spares-2, make clock-figures |
-| flat hold buffers | 10% of cell area | 2.53% | spares-2, checks/figures.tcl |
-| top static drop | 2.5% | 1.46% VDD, 1.30% VSS (own check); the command reads 8.07% and 8.31% | spares-2 |
-| drop over both levels | 3% | 1.53% VDD, 1.65% VSS at the slices' straps with the slice's own drop | spares-2 |
-| spare groups within 20 um of every point of cell area | 20 um | 20 groups in the slice (0.53% of its cell area), 55 in the spine (1.24%); farthest point 17.3 and 17.4 um | spares-2, make spares |
-| DRC, ASAP7 deck on a sample of windows | no class beyond a stock block's | 0 judged markers on 40 of the slice's 198 windows and 346 of the top's 1,728 | spares-2 |
-| power at the workload | none | 393.4 mW at the top, 46.4 mW a slice | spares-2 |
+| header latency, last sample to section header | 16 cycles | 9 | release-1.1, slice bench |
+| group interval at full load, all lanes in phase | 768 cycles | 768 | release-1.1, top bench |
+| slice cells at K = 12 | about 26,000 | 26,258 synthesized, 27,740 placed | release-1.1 |
+| spine cells | about 16,000 | 24,891 synthesized, 32,579 placed with the tree, repair and spares | release-1.1 |
+| slice utilization at the start of placement | 53% | 53.26%, and 53.46% placed with spares against 53.16% without | release-1.1, tests/check_floorplan.tcl |
+| slice setup at SS, hold at FF, extracted | 0 ps | +88.5 ps, +6.4 ps | release-1.1 |
+| slice clock insertion and skew at SS, extracted | 240 ps, 50 ps | 175.3 ps, 16.5 ps | release-1.1 |
+| slice static drop | 0.5% | 0.39% | release-1.1 |
+| slice hold buffers | 8% of cell area | 2.09% | release-1.1, checks/figures.tcl |
+| SLVT share | 25% of cells | 19.63% slice, 19.44% spine, 19.60% flat | release-1.1, checks/figures.tcl |
+| top setup at SS, hold at FF, extracted | 0 ps | +23.4 ps, +9.3 ps | release-1.1 |
+| top slew, capacitance and fanout | library limits, 320 ps slew at SS | met | release-1.1 |
+| top clock pin slew at TT | 60 ps | met | release-1.1 |
+| flat setup and hold, both levels, extracted | 0 ps | +23.4 ps, +6.4 ps; every boundary path meets hold, worst 52.0 ps at SS and 28.6 ps at FF | release-1.1, make flat-timing |
+| slice port budgets in every placement | 150 ps outside | met, least margin 4.9 ps (in_*), in_ready 14.6 ps, section_ready 18.3 ps | release-1.1, make flat-timing |
+| tap insertion and spread at SS, extracted | 320 ps, 20 ps | 277.9 to 278.7 ps, 0.8 ps | release-1.1, make clock-figures |
+| insertion and skew over both levels at SS, extracted | 595 ps, 100 ps | at most 484.4 ps, 83.9 ps | release-1.1, make clock-figures |
+| flat hold buffers | 10% of cell area | 2.53% | release-1.1, checks/figures.tcl |
+| top static drop | 2.5% | 1.46% VDD, 1.30% VSS (own check); the command reads 8.07% and 8.31% | release-1.1 |
+| drop over both levels | 3% | 1.53% VDD, 1.65% VSS at the slices' straps with the slice's own drop | release-1.1 |
+| spare groups within 20 um of every point of cell area | 20 um | 20 groups in the slice (0.53% of its cell area), 55 in the spine (1.24%); farthest point 17.3 and 17.4 um | release-1.1, make spares |
+| DRC, ASAP7 deck on samples of windows | no class beyond a stock block's | 0 judged markers in each of five samples a level: 40 of the slice's 198 windows and 346 of the top's 1,728 a sample | release-1.1, default draw and seeds 1 to 4 |
+| power at the workload | none | 393.4 mW at the top, 46.4 mW a slice | release-1.1 |
 
-The command's drc item runs the deck on a sample of windows of the die, not on the whole layout, and `--seed` draws another sample.
+The command's drc item runs the deck on a sample of windows of the die, not on the whole layout, and `--seed` draws another sample. The five samples of each level overlap, so together they do not cover the whole layout either.
 
 ## Signed off and open
 
-Signed off: the slice, with SIGNOFF PASS in every check (runs closure-5 to closure-10 and spares-2), and with `--release` on closure-5's layout. At the top spares-2 passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels and goals, and gave SIGNOFF OPEN. The project's own checks pass on it: scan shift through all 36 chains, the four-state reset simulation on RTL and netlists, the figures of hold buffers and SLVT, flat timing, the clock figures, the spine's one-cycle paths, the wells, the top's drop and the spares.
+Signed off: the slice, with SIGNOFF PASS in every check and with `--release` (run release-1.1, and runs closure-5 to closure-10 and spares-2 before it). The top is not signed off. In run release-1.1 it passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels, goals and record, and gave SIGNOFF OPEN with only the two items below open. `--release` fails at the top for the same two items, since it counts an open row as a failure. The project's own checks pass on the run: scan shift through all 36 chains, the four-state reset simulation on RTL and netlists, the figures of hold buffers and SLVT, flat timing, the clock figures, the spine's one-cycle paths, the wells, the top's drop and the spares.
 
 Open at the top, each in signoff/pending as a fault of the command (`tool:` row) with a check of the project's own that stands in:
 
@@ -49,7 +49,7 @@ Open at the top, each in signoff/pending as a fault of the command (`tool:` row)
 | static drop (ir) | 8.07% on VDD and 8.31% on VSS: it feeds each slice's 73.6 mA into the top's grid at a single M1 node beside the slice's clock pin, also with the slice's M1 and M2 pin shapes taken out (run ir-exp-1) | `make top-ir` (checks/top_ir.py): 1.46% and 1.30% at the top, 1.53% and 1.65% at the slices' straps with the slice's own drop. It spreads each slice's current over the 598 points a rail where the top's vias land on its M5 straps, and fails at 4.11% and 5.03% with every second bump removed (tests/cases/top_ir_half_bumps.toml) |
 | wells item of lvs | 2,168 n-wells inside the slice outlines reach no tap, while it takes the slice as traced to its pins and not checked inside; the slice cell in the top's GDS equals the slice's GDS, and the slice passes the same item | `make wells` (checks/wells.py): every merged n-well of each final GDS holds n+ tap diffusion, 315 wells and 1,725 taps in the slice, 3,836 wells and 20,782 taps in the top |
 
-Seen and left: the least of the spine's one-cycle paths that cross slice rows is lane 7's port skid valid into its port register, with 33.6 ps (`make spine-paths`, 55.7 ps in closure-10). A NAND2 on that path stands 345 um north of both registers, beside the lane's third row. Slice 0's return advance, which runs from the south band to row 0 in one cycle, has 49.4 ps.
+Seen and left: the least of the spine's one-cycle paths that cross slice rows is lane 7's port skid valid into its port register, with 33.6 ps (`make spine-paths`, 55.7 ps in closure-10). A NAND2 on that path stands 345 um north of both registers, beside the lane's third row. Slice 0's return advance, which runs from the south band to row 0 in one cycle, has 49.4 ps. The top's Liberty view holds one clock-to-output table for each output, the latest path's, so the earliest `egress_data[0]` leaves 12.0 ps sooner at FF than the view says (run views-4). doc/integration.rst gives the allowance that a chip-level hold check must make.
 
 Mutants of the top: the top bench catches 29 of 30. The survivor changes the constant of the top-K list's fill test, `filled <= i`, to `i` with bit 0 inverted. It cannot change an output: the fill count is set to 2 by a group's first pair and rises by 2 up to K = 12, so it is always even, and for an even count the two tests agree. This holds only for an even K. Among the control mutants, one that loads the symbol's metric shift on every word but the symbol-start word survives the top bench, because the spine holds `cfg_*` from one symbol start to the next. The slice bench, which changes `cfg_*` between symbol starts, catches it.
 
@@ -57,11 +57,11 @@ Mutants of the top: the top bench catches 29 of 30. The survivor changes the con
 
     make ci
 
-It runs the model's unit tests, checks that tests/cases/ matches its generator, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through placement, runs `signoff run --early` on the placed slice and on the synthesized top, and holds the placed slice to its floorplan and scan targets, in about ten minutes. `make signoff THREADS=8 TOP_THREADS=8` rebuilds both levels from the RTL to GDS, runs the command on each and the project's own checks (`make checks`, checks/checks.mk), and fails if any of them fails, in about four and a half hours on 15 cores. The placer and router give the same layout only at the same thread counts, and the rows of runs/signoff.csv, which the record item compares, come from a run at these two. `make views` writes the hand-off views of both levels, which doc/integration.rst lists with the rest of what the chip needs. The build folder is `build/`.
+It runs the model's unit tests, checks that tests/cases/ matches its generator, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through placement, runs `signoff run --early` on the placed slice and on the synthesized top, and holds the placed slice to its floorplan and scan targets, in about ten minutes. `make signoff THREADS=8 TOP_THREADS=8` rebuilds both levels from the RTL to GDS, runs the command on each and the project's own checks (`make checks`, checks/checks.mk), and fails if any of them fails. It took 3 h 42 min on 15 cores in run release-1.1. The placer and router give the same layout only at the same thread counts, and the rows of runs/signoff.csv, which the record item compares, come from a run at these two. `make views` writes the hand-off views of both levels, which doc/integration.rst lists with the rest of what the chip needs. The build folder is `build/`.
 
 The flow needs OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy and the klayout module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command, configured by signoff/bsc_slice.toml and signoff/bsc_top.toml. doc/plan.rst is the specification with the floorplan and clocking, doc/interface.rst the interface manual, doc/design_review.rst the review table, and runs/ the table of runs with a record of each run that decided something.
 
 ## Releases
 
-- 1.1, not yet cut: spare groups at both levels for metal-only changes; the top closed with only the two `tool:` rows open (runs closure-10 and spares-2).
+- 1.1, built from commit 42b5aa4 (run release-1.1): spare groups at both levels for metal-only changes, and the top closed with only the two `tool:` rows open.
 - 1.0, commit 9ebf401: the slice signed off; the top built with its clock H-tree, missing setup inside the spine (run closure-5).
