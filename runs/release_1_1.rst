@@ -27,9 +27,9 @@ Release
 .. code-block:: text
 
    SIGNOFF PASS bsc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   TOP_RELEASE_LINE
+   SIGNOFF FAIL bsc_top (not signed off): 28 passed; failed: ir, lvs; not applicable: frozen, antenna, rebuilt, faults
 
-``--release`` passes the slice. At the top it fails, because the release bars count every open row as a failure, and the two ``tool:`` rows are open. No other item failed.
+``--release`` passes the slice, in 13 minutes with ``-j 4``. At the top it fails, because the release bars count every open row as a failure, and the two ``tool:`` rows are open with the same figures as above. No other item failed, and record, structure, equiv and rtl passed. The top's run took 51 minutes with ``-j 6``, most of it in drc.
 
 Drc samples
 -----------

@@ -888,7 +888,7 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - release_1_1.rst
    * - top-release-3
      - top
-     - TOP_RELEASE_ROW
+     - signoff run --release on release-1.1's top: SIGNOFF FAIL, 28 passed; failed only ir and lvs, the tool rows, which --release counts as failures
      - +23.4
      - 0
      - +9.3
