@@ -34,7 +34,7 @@ Release
 Drc samples
 -----------
 
-The drc item runs the deck on a sample of windows, 40 of the slice's 198 and 346 of the top's 1,728, and ``--seed`` draws another sample. Each run below was made with ``signoff run signoff/NAME.toml --only drc --seed N`` in its own folder. Stock markers are those in the 17 rules (13 in the slice) that stock blocks break too, which the command does not judge.
+The drc item runs the deck on a sample of windows, 40 of the slice's 198 and 346 of the top's 1,728, and ``--seed`` draws another sample. Each run below was made with ``signoff run signoff/NAME.toml --only drc --seed N`` in its own folder. Stock markers are those in the 17 rules (13 in the slice) that stock blocks break too, which the command does not judge. Every sample passed. The counts of stock markers differ between the draws, so each seed drew other windows. Which windows each draw took was not read, so the draws are not counted as covering more of a level than one sample each, and no run here checked the whole layout. The top's four samples took 44 to 61 minutes each with ``-j 3`` or ``-j 4`` beside the other runs, the slice's about 10 minutes with ``-j 3``.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,26 @@ The drc item runs the deck on a sample of windows, 40 of the slice's 198 and 346
      - 346 of 1,728
      - 0
      - 145,196
-TOP_SEED_ROWS
+   * - top
+     - seed 1
+     - 346 of 1,728
+     - 0
+     - 139,235
+   * - top
+     - seed 2
+     - 346 of 1,728
+     - 0
+     - 143,011
+   * - top
+     - seed 3
+     - 346 of 1,728
+     - 0
+     - 145,209
+   * - top
+     - seed 4
+     - 346 of 1,728
+     - 0
+     - 143,197
 
 Views
 -----
@@ -141,4 +160,4 @@ Spares
    pass  spare check fails with fault supply: FAIL  open supply pins of spare and tie cells: 1 spare_0_xor2/VDD
    pass  spare check fails with fault load: FAIL  spare outputs with a load other than a scan input: 1 {spare_0_nand2 -> _25922_/D}
 
-Not run: ``make ci`` was run on a clean clone of the commit that carries this record (row ci-clean-clone-7 of the run table), not of 42b5aa4.
+``make ci`` was run on a clean clone of a commit that carries this record (6c7fce8, row ci-clean-clone-7 of the run table) and passed. It was not run on 42b5aa4 itself.

@@ -919,3 +919,14 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - release_1_1.rst
+   * - ci-clean-clone-7
+     - both
+     - make ci through .ci/run from a clean clone of 6c7fce8 with an empty environment (15.1 minutes, beside the drc samples of drc-seeds-1)
+     - 0 (slice)
+     - 0 (slice)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - this table

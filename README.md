@@ -36,7 +36,7 @@ Figures rest on the fakerams' typical-only Liberty wherever SRAM timing enters, 
 | DRC, ASAP7 deck on samples of windows | no class beyond a stock block's | 0 judged markers in each of five samples a level: 40 of the slice's 198 windows and 346 of the top's 1,728 a sample | release-1.1, default draw and seeds 1 to 4 |
 | power at the workload | none | 393.4 mW at the top, 46.4 mW a slice | release-1.1 |
 
-The command's drc item runs the deck on a sample of windows of the die, not on the whole layout, and `--seed` draws another sample. The five samples of each level overlap, so together they do not cover the whole layout either.
+The command's drc item runs the deck on a sample of windows of the die, not on the whole layout, and `--seed` draws another sample. Which windows each of a level's five samples took was not read, so they are not counted as covering more than one sample's share of the layout.
 
 ## Signed off and open
 
