@@ -19,6 +19,8 @@ The record item passed at both levels, so every figure that runs/signoff.csv hol
    fail drop/VSS: 8.307 % (at most 2.5), 52.3 mV at u_slice_5 (134.917, 271.08)
    fail wells: 2168 n-wells reach no tap (fill every row): 171.234,405.54 um, 171.234,407.16 um, ...
 
+Against closure-10 the figures moved as runs/spares_2.rst lists, with the causes found there.
+
 ``make checks`` passed whole: scan shift through all 36 chains, the four-state reset simulation, the figures, the wells, the spares, flat timing at both corners in both modes, the clock figures, the spine's one-cycle paths and the top's drop.
 
 Release
@@ -109,7 +111,7 @@ The check now leaves out output pins on no net, as flat timing does, and fails o
 
 Read with the extraction on the final database, the written func SDC and the committed one give the same worst slacks, -24.4 ps of setup at SS and +9.4 ps of hold at FF. The setup figure comes from the slices' budget view, in which lane 7's ``in_ready`` takes the slice's whole budget. It is no sign-off figure.
 
-The arcs below compare the views with flat timing of the same path. Neither side has a derate or a driving cell on ``clk``, and the clock and the lane input switch at 0 ps slew.
+The arcs below compare the views with flat timing of the same path, measured in sta with a scratch script that is not kept in the repository. Neither side has a derate or a driving cell on ``clk``, and the clock and the lane input switch at 0 ps slew. The flat side reads both levels' sign-off netlists and extractions as ``make flat-timing`` does.
 
 .. list-table::
    :header-rows: 1
