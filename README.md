@@ -49,7 +49,7 @@ Open at the top, each in signoff/pending as a fault of the command (`tool:` row)
 | static drop (ir) | 8.07% on VDD and 8.31% on VSS: it feeds each slice's 73.6 mA into the top's grid at a single M1 node beside the slice's clock pin, also with the slice's M1 and M2 pin shapes taken out (run ir-exp-1) | `make top-ir` (checks/top_ir.py): 1.46% and 1.30% at the top, 1.53% and 1.65% at the slices' straps with the slice's own drop. It spreads each slice's current over the 598 points a rail where the top's vias land on its M5 straps, and fails at 4.11% and 5.03% with every second bump removed (tests/cases/top_ir_half_bumps.toml) |
 | wells item of lvs | 2,168 n-wells inside the slice outlines reach no tap, while it takes the slice as traced to its pins and not checked inside; the slice cell in the top's GDS equals the slice's GDS, and the slice passes the same item | `make wells` (checks/wells.py): every merged n-well of each final GDS holds n+ tap diffusion, 315 wells and 1,725 taps in the slice, 3,836 wells and 20,782 taps in the top |
 
-Seen and left: the least of the spine's one-cycle paths that cross slice rows is lane 7's port skid valid into its port register, with 33.6 ps (`make spine-paths`, 55.7 ps in closure-10). A NAND2 on that path stands 345 um north of both registers, beside the lane's third row. Slice 0's return advance, which runs from the south band to row 0 in one cycle, has 49.4 ps. The top's Liberty view holds one clock-to-output table for each output, the latest path's, so the earliest `egress_data[0]` leaves 12.0 ps sooner at FF than the view says (run views-4). doc/integration.rst gives the allowance that a chip-level hold check must make.
+Seen and left: the least of the spine's one-cycle paths that cross slice rows is lane 7's port skid valid into its port register, with 33.6 ps (`make spine-paths`, 55.7 ps in closure-10). A NAND2 on that path stands 345 um north of both registers, beside the lane's third row. Slice 0's return advance, which runs from the south band to row 0 in one cycle, has 49.4 ps. The top's Liberty view holds one clock-to-output table for each output, the latest path's, so the earliest `egress_data[0]` leaves 12.0 ps sooner at FF than the view says (run views-4). doc/integration.rst gives the allowance that a chip-level hold check must make. Against closure-10, the last run without spares, the top's setup is 5.7 ps less, on the same path from lane 7's head start to the symbol table's pointer, whose cells zig-zag over 160 um of the spine with no spare group in their way. Boundary hold is 13.3 ps less at SS and 8.6 ps at FF, because the spine's tree below slice 5's tap has one level more (runs/spares_2.rst). Both were left, since each still meets its target with margin and a change would move the layout and the recorded rows again.
 
 Mutants of the top: the top bench catches 29 of 30. The survivor changes the constant of the top-K list's fill test, `filled <= i`, to `i` with bit 0 inverted. It cannot change an output: the fill count is set to 2 by a group's first pair and rises by 2 up to K = 12, so it is always even, and for an even count the two tests agree. This holds only for an even K. Among the control mutants, one that loads the symbol's metric shift on every word but the symbol-start word survives the top bench, because the spine holds `cfg_*` from one symbol start to the next. The slice bench, which changes `cfg_*` between symbol starts, catches it.
 
