@@ -140,3 +140,4 @@ clean:
 
 -include flow/bsc_top/bsc_top.mk
 -include checks/checks.mk
+-include flow/bsc_eco/bsc_eco.mk
