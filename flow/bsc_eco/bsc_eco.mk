@@ -7,7 +7,7 @@ eco_python = ECO_OUT=$(eco_out) $(OPENROAD) -python -exit -no_init
 # the router's result follows its thread count
 eco_route_threads = 8
 
-.PHONY: eco-patch eco-route eco-splice eco-final eco-gds eco-xor eco-layout eco-timing eco-hold-bad
+.PHONY: eco-patch eco-route eco-splice eco-check eco-final eco-gds eco-xor eco-layout eco-timing eco-hold-bad
 
 # the release 1.2 range test from spare cells, rewired on the frozen top's
 # final database: no cell added, removed, moved or resized
@@ -27,11 +27,23 @@ eco-splice: eco-route
 	$(call stage,$(eco_out)/3_splice.odb,$(eco_out)/1_patch.odb $(eco_out)/2_route.odb flow/bsc_eco/splice.py flow/bsc_eco/wires.py,$(eco_out)/3_splice.log,\
 	  $(eco_python) flow/bsc_eco/splice.py)
 
+# the router's own rule check over the patch, with every net regular and
+# each segment a path of its own as sign-off's routing check has them, against
+# the same check of the frozen database; a marker that it lacks fails
+eco_check = $(OPENROAD) -python -exit -no_init -threads 4 flow/bsc_eco/route_check.py
+eco-check: eco-splice
+	$(call stage,$(eco_out)/4_check.txt,$(eco_out)/3_splice.odb $(eco_start) $(eco_out)/1_patch_nets.tsv flow/bsc_eco/route_check.py flow/bsc_eco/wires.py,$(eco_out)/4_check.log,\
+	  ( $(eco_check) markers --db $(eco_out)/3_splice.odb --nets $(eco_out)/1_patch_nets.tsv --out $(eco_out)/4_check_patched && \
+	  $(eco_check) markers --db $(eco_start) --nets $(eco_out)/1_patch_nets.tsv --box $(eco_out)/4_check_patched.box --out $(eco_out)/4_check_frozen && \
+	  $(PYTHON_EXE) flow/bsc_eco/route_check.py compare --frozen $(eco_out)/4_check_frozen.tsv --patched $(eco_out)/4_check_patched.tsv \
+	    --nets $(eco_out)/1_patch_nets.tsv --report $(eco_out)/4_check.txt ))
+	@cat $(eco_out)/4_check.txt
+
 # the final stage's files, then every held net's wiring against the frozen
 # database
 eco_hold = $(OPENROAD) -python -exit -no_init flow/bsc_eco/hold_check.py --frozen $(eco_start) --nets $(eco_out)/1_patch_nets.tsv
-eco-final: eco-splice
-	$(call stage,$(eco_out)/6_final.odb,$(eco_out)/3_splice.odb $(eco_start) flow/bsc_eco/final.tcl flow/bsc_eco/hold_check.py flow/bsc_eco/wires.py flow/platform.tcl,$(eco_out)/6_final.log,\
+eco-final: eco-check
+	$(call stage,$(eco_out)/6_final.odb,$(eco_out)/3_splice.odb $(eco_out)/4_check.txt $(eco_start) flow/bsc_eco/final.tcl flow/bsc_eco/hold_check.py flow/bsc_eco/wires.py flow/platform.tcl,$(eco_out)/6_final.log,\
 	  ( $(eco_openroad) -threads 4 flow/bsc_eco/final.tcl && \
 	  $(eco_hold) --patched $(eco_out)/6_final.odb --report $(eco_out)/6_hold.rpt ))
 	@cat $(eco_out)/6_hold.rpt

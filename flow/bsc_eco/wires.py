@@ -144,3 +144,89 @@ def copy_wire(source, source_tech, target_net, tech):
     encoder.end()
     if rect_index != len(rects):
         raise RuntimeError(f"{target_net.getName()}: {len(rects)} patches, {rect_index} copied")
+
+
+def split_wire(net, tech):
+    """rewrites a net's wire with each segment, via and patch as a path of its
+    own, the form in which sign-off's routing check reads wires back"""
+    wire = net.getWire()
+    if wire is None:
+        return 0
+    rects = patches(wire, tech)
+    items = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = last = None
+    ruled = False
+    rect_index = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.PATH:
+            layer, last, ruled = decoder.getLayer(), None, False
+        elif opcode == odb.dbWireDecoder.RULE:
+            ruled = True
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = tuple(decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext())
+            if last is not None and last[:2] != point[:2]:
+                items.append(("segment", layer, ruled, *sorted([last, point])))
+            last = point
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            via = decoder.getTechVia()
+            items.append(("via", via.getBottomLayer(), ruled, via, last[:2]))
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if layer.getName() == bottom.getName() else bottom
+            last = last[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            items.append(("rect", layer, ruled, rects[rect_index]))
+            rect_index += 1
+        elif opcode not in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
+            raise RuntimeError(f"{net.getName()}: wire opcode {opcode} is not split here")
+
+    rule = net.getNonDefaultRule()
+    odb.dbWire_destroy(wire)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(net))
+
+    def layer_rule(layer, ruled):
+        return rule.getLayerRule(layer) if ruled and rule is not None else None
+
+    def start(layer, ruled):
+        if layer_rule(layer, ruled) is not None:
+            encoder.newPath(layer, "ROUTED", layer_rule(layer, ruled))
+        else:
+            encoder.newPath(layer, "ROUTED")
+
+    for item in items:
+        kind, layer, ruled = item[:3]
+        if kind == "segment":
+            low, high = item[3:]
+            start(layer, ruled)
+            encoder.addPoint(*low)
+            encoder.addPoint(*high)
+            # the checker takes a path at the layer's own width, so a wider
+            # rule's segment is also drawn as a patch
+            wide = layer_rule(layer, ruled)
+            if wide is not None and wide.getWidth() > layer.getWidth():
+                half = wide.getWidth() // 2
+                ends = [end[2] if len(end) > 2 else half for end in (low, high)]
+                if low[0] == high[0]:
+                    box = (-half, -ends[0], half, high[1] - low[1] + ends[1])
+                else:
+                    box = (-ends[0], -half, high[0] - low[0] + ends[1], half)
+                start(layer, ruled)
+                encoder.addPoint(*low[:2])
+                encoder.addRect(*box)
+        elif kind == "via":
+            via, point = item[3:]
+            start(layer, ruled)
+            encoder.addPoint(*point)
+            encoder.addTechVia(via)
+        else:
+            name, x1, y1, x2, y2 = item[3]
+            start(layer, ruled)
+            encoder.addPoint(x1, y1)
+            encoder.addRect(0, 0, x2 - x1, y2 - y1)
+    encoder.end()
+    return len(items)
