@@ -79,9 +79,9 @@ def markers(args):
         os.remove(report)
     design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, box))}}} -output_file {report} -marker_name eco")
     category = block.findMarkerCategory("eco")
-    if category is None or not os.path.exists(report):
+    if not os.path.exists(report):
         sys.exit(f"route check: the rule check wrote no report {report}")
-    count = category.getMarkerCount()
+    count = category.getMarkerCount() if category is not None else 0
     found = MARKER.findall(open(report).read())
     if len(found) != count:
         sys.exit(f"route check: {count} markers, {len(found)} read from {report}")
