@@ -129,6 +129,49 @@ foreach layer {M2 M3} {
   set_global_routing_region_adjustment $area -layer $layer -adjustment 0.9
 }
 
+# The router keeps no corner spacing to special wiring, only to regular
+# wires and obstructions, and left ten M3 line ends under 20 nm corner to
+# corner from held ones. Every special shape on M1 to M5 around the patch,
+# held nets and supplies alike, is therefore drawn once more as an
+# obstruction of its layer, in this session only.
+set near [list [expr {[tcl::mathfunc::min {*}$xs] - 2 * $margin}] [expr {[tcl::mathfunc::min {*}$ys] - 2 * $margin}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + 2 * $margin}] [expr {[tcl::mathfunc::max {*}$ys] + 2 * $margin}]]
+set copied_layers [lmap name {M1 M2 M3 M4 M5} {$tech findLayer $name}]
+proc overlaps_near {x1 y1 x2 y2} {
+  lassign $::near left bottom right top
+  expr {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom}
+}
+set copies 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![overlaps_near [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+      set parts {}
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] x y
+        foreach part [$via getBoxes] {
+          lappend parts [list [$part getTechLayer] [expr {[$part xMin] + $x}] [expr {[$part yMin] + $y}] \
+            [expr {[$part xMax] + $x}] [expr {[$part yMax] + $y}]]
+        }
+      } else {
+        lappend parts [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      foreach part $parts {
+        if {[lindex $part 0] in $copied_layers && [overlaps_near {*}[lrange $part 1 end]]} {
+          odb::dbObstruction_create $block {*}$part
+          incr copies
+        }
+      }
+    }
+  }
+}
+utl::report "route: $copies special shapes on M1 to M5 copied as obstructions over [lmap value $near {ord::dbu_to_microns $value}]"
+
 global_route -congestion_report_file $out/2_route_congestion.rpt -verbose
 detailed_route -output_drc $out/2_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
 
