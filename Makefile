@@ -141,3 +141,4 @@ clean:
 -include flow/bsc_top/bsc_top.mk
 -include checks/checks.mk
 -include flow/bsc_eco/bsc_eco.mk
+-include eco/eco.mk
