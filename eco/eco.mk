@@ -6,7 +6,7 @@ eco_copied = $(wildcard rtl/*.sv) tb/bsc_top_tb.sv $(wildcard model/*.py) tests/
 eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_THREADS ?= 4
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth eco-bench-frozen eco-mutants
 
 # the copy of release 1.1's sources with the patches applied, and its own
 # cases from the patched generator. a hunk that needs fuzz or an offset stops
@@ -38,4 +38,13 @@ eco-synth: eco-source
 	  ( cd $(eco_synth_out) && BLOCK=bsc_top OUT=$(CURDIR)/$(eco_synth_out) TOP_BUILD=$(CURDIR)/$(eco_synth_out) \
 	  THREADS=$(ECO_THREADS) SYNTH_FILES="$(addprefix $(CURDIR)/,$(eco_rtl))" SYNTH_PARAMS= $(YOSYS) -c flow/synth.tcl ))
 	@cat $(eco_synth_out)/synth_counts.txt
+
+# the new runs of the patched bench on release 1.1's RTL, which must end in
+# BENCH FAIL; a build error or a crash fails the target
+eco-bench-frozen: eco-source
+	python3 eco/bench.py frozen -j $(ECO_THREADS)
+
+# mutants of the range test, each on a copy of the patched RTL
+eco-mutants: eco-source
+	python3 eco/bench.py mutants -j $(ECO_THREADS)
 
