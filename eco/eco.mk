@@ -5,8 +5,9 @@ eco_patches = $(sort $(wildcard eco/*.patch))
 eco_copied = $(wildcard rtl/*.sv) tb/bsc_top_tb.sv $(wildcard model/*.py) tests/gen_cases.py tests/cases/README.rst doc/interface.rst
 eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_THREADS ?= 4
+ECO_SIGNOFF ?= signoff/bsc_top_eco.toml
 
-.PHONY: eco-source eco-synth eco-bench-frozen eco-mutants
+.PHONY: eco-source eco-synth eco-bench-frozen eco-mutants ci-eco
 
 # the copy of release 1.1's sources with the patches applied, and its own
 # cases from the patched generator. a hunk that needs fuzz or an offset stops
@@ -48,3 +49,10 @@ eco-bench-frozen: eco-source
 eco-mutants: eco-source
 	python3 eco/bench.py mutants -j $(ECO_THREADS)
 
+# the function checks of the change, in this order; the sign-off run reads
+# the copy's design file through the configuration
+ci-eco:
+	$(MAKE) eco-source
+	$(MAKE) eco-bench-frozen
+	$(MAKE) eco-mutants
+	signoff run $(ECO_SIGNOFF) -j $(ECO_THREADS) --only lock,design,bench,coverage,mutants --out build/ci/eco-function
