@@ -289,7 +289,7 @@
 +
 +From release 1.2, a TIMING packet whose subframe is 10 or more, whose slot is 2 or more or whose symbol is 14 or more is out of range and is ignored as a whole. It sets no field and does not count as a TIMING packet. The next symbol therefore takes the last in-range TIMING packet before its symbol start, or the previous timing advanced by one symbol if there is none. The frame has no range. Further words of an out-of-range packet are still ignored, and CONFIG packets are not affected.
 +
-+Release 1.1 loads an out-of-range TIMING packet. An out-of-range field then counts up through its full width (4 bits for the subframe, 6 bits for the slot and symbol) and wraps to 0 without a carry, after which the timing advances normally. A symbol of 15, for example, reaches 63 after 48 symbols, wraps to 0 and comes to 13 again 62 symbols after the packet.
++Release 1.1 loads an out-of-range TIMING packet. An out-of-range field then counts up through its full width (4 bits for the subframe, 6 bits for the slot and symbol) and wraps to 0 without a carry, after which the timing advances normally. A symbol of 15, for example, counts up to 63, wraps to 0 and reaches 13 sixty-two symbols later, and the slot does not advance until then.
  
  Symbol table
  ------------
