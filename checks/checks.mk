@@ -30,7 +30,7 @@ endif
 
 .PHONY: checks checks-layout checks-signoff scan-shift scan-shift-slice scan-shift-top xprop xprop-rtl xprop-netlist \
   figures figures-slice figures-top flat-timing clock-figures spine-paths check-estimate top-ir wells \
-  spares spares-bad
+  spares spares-bad spares-used-bad
 
 # the checks of the layout alone, and those that read the command's netlists,
 # parasitics and power
@@ -45,8 +45,11 @@ define check_list
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed: $(1)"
 endef
 
+# release 1.1's checks, then those of the patched top
 checks:
-	$(call check_list,$(checks_layout) $(checks_signoff))
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-list \
+	  CHECK_LIST="$(checks_layout) $(checks_signoff)" || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-eco || status=1; exit $$status
 
 checks-layout:
 	$(call check_list,$(checks_layout))
@@ -166,11 +169,16 @@ check-estimate:
 # spare groups of each level, listed with their cells and positions in
 # build/checks/spares/; spares-bad breaks a group four ways in memory, and
 # fails unless the check fails on each
+# CHECK_TOP_SPARES_USED names the connection table of a metal change whose
+# spares count as used at the top
+CHECK_TOP_SPARES_USED ?=
+
 spares:
 	@mkdir -p $(CHECK_OUT)/spares
 	@status=0; for level in bsc_slice bsc_top; do \
 	  db=$$( [ $$level = bsc_slice ] && echo $(CHECK_SLICE_DB) || echo $(CHECK_TOP_DB) ); \
-	  SPARES_LEVEL=$$level SPARES_DB=$$db $(CHECK_OPENROAD) checks/spares.tcl > $(CHECK_OUT)/spares/$$level.txt 2>&1 || status=1; \
+	  used=$$( [ $$level = bsc_top ] && echo "$(CHECK_TOP_SPARES_USED)" ); \
+	  SPARES_USED=$$used SPARES_LEVEL=$$level SPARES_DB=$$db $(CHECK_OPENROAD) checks/spares.tcl > $(CHECK_OUT)/spares/$$level.txt 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL|spares) ' $(CHECK_OUT)/spares/$$level.txt || { echo "FAIL  no result for $$level"; status=1; }; \
 	done; exit $$status
 
@@ -186,3 +194,63 @@ spares-bad:
 	    echo "FAIL  spare check stopped without a verdict with fault $$fault"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# with a connection table given: a spare outside it with a functional load,
+# and a table that leaves out one used spare, must each fail the check
+spares-used-bad:
+	@mkdir -p $(CHECK_OUT)/spares
+	@test -n "$(CHECK_TOP_SPARES_USED)" || { echo "FAIL  no connection table in CHECK_TOP_SPARES_USED"; exit 1; }
+	@first=$$(grep -v -e '^#' -e '^instance' $(CHECK_TOP_SPARES_USED) | grep -m1 -o '^spare_[^[:space:]]*'); \
+	test -n "$$first" || { echo "FAIL  no spare in $(CHECK_TOP_SPARES_USED)"; exit 1; }; \
+	grep -v "^$$first[[:space:]]" $(CHECK_TOP_SPARES_USED) > $(CHECK_OUT)/spares/used_short.tsv; \
+	status=0; for fault in load unlisted; do \
+	  if [ $$fault = load ]; then \
+	    run="SPARES_BREAK=load SPARES_USED=$(CHECK_TOP_SPARES_USED)"; \
+	  else \
+	    run="SPARES_USED=$(CHECK_OUT)/spares/used_short.tsv"; \
+	  fi; \
+	  if env $$run SPARES_LEVEL=bsc_top SPARES_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) checks/spares.tcl \
+	      > $(CHECK_OUT)/spares/used_bad_$$fault.txt 2>&1; then \
+	    echo "FAIL  spare check passes with fault $$fault"; status=1; \
+	  elif grep -q '^FAIL' $(CHECK_OUT)/spares/used_bad_$$fault.txt; then \
+	    echo "pass  spare check fails with fault $$fault: $$(grep -m1 '^FAIL' $(CHECK_OUT)/spares/used_bad_$$fault.txt)"; \
+	  else \
+	    echo "FAIL  spare check stopped without a verdict with fault $$fault"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# four-state reset simulation of the top's layout netlist, as written from
+# its database, with empty modules for fill and tap cells
+xprop-top-layout:
+	@mkdir -p $(CHECK_OUT)/xprop_top_layout
+	CHECK_DB=$(CHECK_TOP_DB) CHECK_NETLIST=$(CHECK_OUT)/xprop_top_layout/bsc_top.v $(CHECK_OPENROAD) checks/write_netlist.tcl \
+	  > $(CHECK_OUT)/xprop_top_layout/netlist.log
+	grep -ohE '^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]*' $(CHECK_OUT)/xprop_top_layout/bsc_top.v | sort -u \
+	  | awk '{ print "module " $$1 "; endmodule" }' > $(CHECK_OUT)/xprop_top_layout/physical.v
+	python3 -B checks/xprop.py --level bsc_top --netlist $(CHECK_OUT)/xprop_top_layout/physical.v \
+	  --netlist $(CHECK_OUT)/xprop_top_layout/bsc_top.v --netlist $(CHECK_SLICE_SYNTH) --out $(CHECK_OUT)/xprop_top_layout
+
+# release 1.2: every check that reads the top, on the patched top, in a
+# folder of its own; its spares count those of the connection table as used
+ECO_CHECK_OUT ?= build/checks_eco
+eco_check_vars = CHECK_OUT=$(ECO_CHECK_OUT) CHECK_TOP_DB=build/bsc_eco/6_final.odb \
+  CHECK_SLICE_DB=build/bsc_slice/6_final.odb CHECK_SLICE_SYNTH=build/bsc_slice/1_synth.v \
+  CHECK_TOP_SIGNOFF=build/signoff/bsc_top_eco CHECK_SLICE_SIGNOFF=build/signoff/bsc_slice \
+  CHECK_TOP_DEF=build/bsc_eco/6_final.def CHECK_TOP_GDS=build/bsc_eco/6_final.gds CHECK_TOP_SPARES_USED=eco/patch.tsv
+checks_eco_layout = scan-shift-top xprop-top-layout figures-top wells spares spares-used-bad
+checks_eco_signoff = flat-timing clock-figures spine-paths top-ir
+
+.PHONY: xprop-top-layout check-list checks-eco checks-eco-layout checks-eco-signoff
+
+check-list:
+	$(call check_list,$(CHECK_LIST))
+
+checks-eco:
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-eco-layout || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-eco-signoff || status=1; exit $$status
+
+checks-eco-layout:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-list CHECK_LIST="$(checks_eco_layout)" $(eco_check_vars)
+
+checks-eco-signoff:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-list CHECK_LIST="$(checks_eco_signoff)" $(eco_check_vars)

@@ -83,6 +83,43 @@ if {[info exists ::env(SPARES_BREAK)]} {
 }
 judge [expr {[dict size $groups] > 0}] "$level: [dict size $groups] spare groups"
 
+# spares that a metal change has put to use, by instance (first column of
+# its connection table); they may drive logic and read functional nets
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set handle [open $::env(SPARES_USED)]
+  foreach line [split [read $handle] \n] {
+    set name [lindex [split [string trim $line] \t] 0]
+    if {$name eq "" || [string match #* $name] || $name eq "instance"} continue
+    if {[string match ${prefix}* $name] && $name ni $used} {
+      lappend used $name
+    }
+  }
+  close $handle
+  set missing {}
+  foreach name $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend missing $name
+      continue
+    }
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set drives 1
+      }
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        lappend missing [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {!$drives} {
+      lappend missing "[$inst getName] drives nothing"
+    }
+  }
+  judge [expr {[llength $used] > 0 && [llength $missing] == 0}] \
+    "[llength $used] spares listed as used, each driving logic with every input connected: [lrange $missing 0 4]"
+}
+
 # groups, their cells and centres
 set spare_area 0.0
 set spare_cells 0
@@ -138,6 +175,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "spares %s: %d groups, %d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
   $level [dict size $groups] $spare_cells $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+if {[llength $used] > 0} {
+  puts "spares $level in use: [llength $used] cells, [llength [lsort -unique [lmap name $used { lindex [split $name _] 1 }]]] groups, [lsort -dictionary $used]"
+}
 
 # cell area: the rows less macros with their halos and placement blockages,
 # sampled every micron, each sample within the target of a group centre
@@ -221,6 +261,7 @@ set untied {}
 set open_supply {}
 dict for {group members} $groups {
   dict for {role inst} $members {
+    set in_use [expr {[$inst getName] in $used}]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -228,6 +269,8 @@ dict for {group members} $groups {
         if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
           lappend open_supply [$inst getName]/$pin
         }
+      } elseif {$in_use} {
+        continue
       } elseif {[$iterm isInputSignal] && $pin ni {CLK SE SI}} {
         if {![tie_driven $iterm]} {
           lappend untied [$inst getName]/$pin
@@ -268,6 +311,7 @@ proc reached_loads {net} {
 set wrong {}
 dict for {group members} $groups {
   dict for {role inst} $members {
+    if {[$inst getName] in $used} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       set net [$iterm getNet]
