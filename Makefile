@@ -105,22 +105,33 @@ ci:
 test: ci
 
 # every level from the RTL to GDS, the command on each, then the project's own
-# checks. the slice's sign-off runs beside the top's build, and the checks that
-# read nothing of the command's beside the top's sign-off.
+# checks. the slice's sign-off and the patched RTL's synthesis run beside the
+# top's build, the release 1.2 patch and the checks that read nothing of the
+# command's beside the top's sign-off, and the patched top's sign-off beside
+# the checks of the frozen top.
 final_dbs = CHECK_SLICE_DB=build/bsc_slice/6_final.odb CHECK_TOP_DB=build/bsc_top/6_final.odb
 signoff: gds
 	@mkdir -p build/logs
 	@status=0; \
 	signoff run signoff/bsc_slice.toml -j $(THREADS) > build/logs/signoff_bsc_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) eco-synth > build/logs/eco_synth.log 2>&1 & eco_synth=$$!; \
 	$(MAKE) top-gds || status=2; \
 	wait $$slice || status=1; \
 	cat build/logs/signoff_bsc_slice.log; \
+	wait $$eco_synth || { cat build/logs/eco_synth.log; status=1; }; \
 	if [ $$status -eq 2 ]; then exit 1; fi; \
 	signoff run signoff/bsc_top.toml -j $(THREADS) > build/logs/signoff_bsc_top.log 2>&1 & top=$$!; \
+	$(MAKE) eco-layout || status=3; \
 	$(MAKE) checks-layout $(final_dbs) || status=1; \
 	wait $$top || status=1; \
 	cat build/logs/signoff_bsc_top.log; \
+	if [ $$status -eq 3 ]; then $(MAKE) checks-signoff $(final_dbs); exit 1; fi; \
+	signoff run signoff/bsc_top_eco.toml -j $(THREADS) > build/logs/signoff_bsc_top_eco.log 2>&1 & eco=$$!; \
 	$(MAKE) checks-signoff $(final_dbs) || status=1; \
+	$(MAKE) checks-eco-layout || status=1; \
+	wait $$eco || status=1; \
+	cat build/logs/signoff_bsc_top_eco.log; \
+	$(MAKE) checks-eco-signoff || status=1; \
 	exit $$status
 
 # hand-off views of both levels beside their databases: GDS and netlist
