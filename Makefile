@@ -90,7 +90,8 @@ early: place
 
 # model tests, the vectors against their generator, the function checks of both levels, the slice flow through
 # placement and its early sign-off, the top's early sign-off on its netlist,
-# and the floorplan check; the first failure stops it
+# the floorplan check, and the function checks of release 1.2's change; the
+# first failure stops it
 ci:
 	python3 -m unittest discover -s model
 	python3 tests/gen_cases.py --check
@@ -101,6 +102,7 @@ ci:
 	$(MAKE) top-synth
 	signoff run signoff/bsc_top.toml -j $(THREADS) --early build/bsc_top/1_synth.v --out build/ci/top-early
 	$(OPENROAD) -exit -no_init tests/check_floorplan.tcl
+	$(MAKE) ci-eco
 
 test: ci
 
