@@ -35,8 +35,8 @@ sdc = ["constraints/bsc_top_shift.sdc"]
 [frozen]
 start = "build/bsc_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
-reason = "release 1.2 gates the TIMING decode with a range test built from the spine's spare cells; only wires and vias of M1 to M5 change"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.2 gates the TIMING decode with a range test built from the spine's spare cells, with no cell added, moved or resized. Only the patch's own nets are routed again, on M1 to M5; eleven of them lose the M6 and M7 segments of their taped-out route, so M1 to M7 and V1 to V6 change and the layers above stay as taped out"
 
 [power]
 # bumps written by flow/bsc_top/floorplan.tcl (build/bsc_top/bumps.toml), which
