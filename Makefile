@@ -144,9 +144,24 @@ slice_spef_out = $(if $(VIEWS_OUT),$(VIEWS_OUT),build/bsc_slice)
 
 # the kit has one set of extraction rules, so each corner's SPEF is the
 # final stage's extraction
-views: gds slice-views top-gds top-views
+views: gds slice-views top-gds top-views eco-views
 	@mkdir -p $(slice_spef_out)
 	for corner in SS TT FF; do cp build/bsc_slice/6_final.spef $(slice_spef_out)/bsc_slice_$$corner.spef || exit 1; done
+
+# release 1.2's patched top: Liberty at each corner, mode SDCs and SPEF. Its
+# pins are release 1.1's, so the LEF that the same script writes must equal
+# the frozen top's.
+eco_views_out = $(if $(VIEWS_OUT),$(VIEWS_OUT)/release_1_2,build/bsc_eco/views)
+eco_views_run = TOP_BUILD=build/bsc_eco VIEWS_OUT=$(eco_views_out) THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+.PHONY: eco-views
+eco-views: eco-layout top-views
+	@mkdir -p $(eco_views_out)
+	$(call stage,$(eco_views_out)/bsc_top.lef,build/bsc_eco/6_final.odb build/bsc_eco/6_final.spef $(slice_views) \
+	  flow/bsc_top/top_views.tcl $(top_common) $(top_sdc),$(eco_views_out)/top_views.log,( \
+	  for corner in SS TT FF; do CORNER=$$corner $(eco_views_run) flow/bsc_top/top_views.tcl || exit 1; done; \
+	  for mode in func shift; do MODE=$$mode $(eco_views_run) flow/bsc_top/top_views.tcl || exit 1; done; \
+	  for corner in SS TT FF; do cp build/bsc_eco/6_final.spef $(eco_views_out)/bsc_top_$$corner.spef || exit 1; done; \
+	  cmp $(top_views_out)/bsc_top.lef $(eco_views_out)/bsc_top.lef ))
 
 clean:
 	rm -rf $(OUT)
