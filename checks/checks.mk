@@ -238,9 +238,15 @@ eco_check_vars = CHECK_OUT=$(ECO_CHECK_OUT) CHECK_TOP_DB=build/bsc_eco/6_final.o
   CHECK_TOP_SIGNOFF=build/signoff/bsc_top_eco CHECK_SLICE_SIGNOFF=build/signoff/bsc_slice \
   CHECK_TOP_DEF=build/bsc_eco/6_final.def CHECK_TOP_GDS=build/bsc_eco/6_final.gds CHECK_TOP_SPARES_USED=eco/patch.tsv
 checks_eco_layout = scan-shift-top xprop-top-layout figures-top wells spares spares-used-bad
-checks_eco_signoff = flat-timing clock-figures spine-paths top-ir
+checks_eco_signoff = flat-timing clock-figures spine-paths top-ir patch-windows
 
-.PHONY: xprop-top-layout check-list checks-eco checks-eco-layout checks-eco-signoff
+# drc windows of the patched top's sign-off samples that hold the patch's
+# wires; ECO_DRC may name the drc folders of further seeds too
+ECO_DRC ?= build/signoff/bsc_top_eco/drc
+patch-windows:
+	$(PYTHON_EXE) checks/patch_windows.py --def build/bsc_eco/6_final.def --nets build/bsc_eco/1_patch_nets.tsv $(ECO_DRC)
+
+.PHONY: xprop-top-layout check-list checks-eco checks-eco-layout checks-eco-signoff patch-windows
 
 check-list:
 	$(call check_list,$(CHECK_LIST))
