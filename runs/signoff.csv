@@ -30,3 +30,18 @@ bsc_top,setup_slack_ns,0.023428
 bsc_top,synth_cells,24883
 bsc_top,timed_endpoints,26366
 bsc_top,wire_length_um,610755
+bsc_top_eco,bench_cycles,27122
+bsc_top_eco,bench_group_cycles,768
+bsc_top_eco,bench_short_group_cycles,768
+bsc_top_eco,cell_area_um2,4639.52
+bsc_top_eco,core_area_um2,166392
+bsc_top_eco,die_area_um2,166898
+bsc_top_eco,excepted_endpoints,0
+bsc_top_eco,exceptions,3
+bsc_top_eco,hold_slack_ns,0.009346
+bsc_top_eco,period_ns,1
+bsc_top_eco,power_mw,393.44
+bsc_top_eco,setup_slack_ns,0.023428
+bsc_top_eco,synth_cells,24835
+bsc_top_eco,timed_endpoints,26366
+bsc_top_eco,wire_length_um,611347
