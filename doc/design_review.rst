@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it (R1 to R7). A second reading of the plan against the requirements added S1 and S2. The mirrored north macros, the slice's own clock tree and the power grid on M8 and M9 were reviewed in the same way once they were planned (T1 to T6). A claim from that review that the 256x128 view is 67.2 um tall did not hold for the installed LEF, which is 16.72 x 84 um. The lane pipe's ready structure changed after the top's sign-off runs and was reviewed in the same way (U1, U2), and so were the third row pair of lanes 6 and 7 and the return advance's own reset register, which followed run closure-9 (U3, U4). The spare cells of release 1.1 were reviewed against the flow and the checks as they stood at run closure-10 before they were built (V1 to V5). Worked through and found sound there: rows leave reset from north to south, and a single row register's ready includes its own reset and the ready below it, so no word enters a register in reset; a pair takes a word in every cycle in which its ready is high, so a lane still moves one word a cycle; and one group separates two symbol-start words, so at most one start word lies between the symbol table's take at the head and its release at the port register. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The state column says whether that test or run has been seen to pass on the design as it stands, and names the run in the run table (runs/runs.rst).
+The plan was reviewed before design work by working concrete cases through it (R1 to R7). A second reading of the plan against the requirements added S1 and S2. The mirrored north macros, the slice's own clock tree and the power grid on M8 and M9 were reviewed in the same way once they were planned (T1 to T6). A claim from that review that the 256x128 view is 67.2 um tall did not hold for the installed LEF, which is 16.72 x 84 um. The lane pipe's ready structure changed after the top's sign-off runs and was reviewed in the same way (U1, U2), and so were the third row pair of lanes 6 and 7 and the return advance's own reset register, which followed run closure-9 (U3, U4). The spare cells of release 1.1 were reviewed against the flow and the checks as they stood at run closure-10 before they were built (V1 to V5). Release 1.2's metal-only change of the TIMING decode was reviewed against release 1.1's RTL, benches, flow, checks and sign-off configuration before it was built (W1 to W5). That review also found that a symbol of 15 does reach 13, 62 symbols later after wrapping from 63 to 0, which the interface manual of release 1.2 states. Worked through and found sound there: rows leave reset from north to south, and a single row register's ready includes its own reset and the ready below it, so no word enters a register in reset; a pair takes a word in every cycle in which its ready is high, so a lane still moves one word a cycle; and one group separates two symbol-start words, so at most one start word lies between the symbol table's take at the head and its release at the port register. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The state column says whether that test or run has been seen to pass on the design as it stands, and names the run in the run table (runs/runs.rst).
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,33 @@ The plan was reviewed before design work by working concrete cases through it (R
      - Spares that the structure item flags as constant outputs or unread inputs go under ``[[allow]]`` by name prefix with the reason, and an equiv or rtl finding on spares is fixed in the spare stage.
      - the structure, equiv and rtl items of the release run
      - the structure, equiv and rtl items pass at both levels in runs spares-2 and release-1.1 and in ``--release`` of both levels (runs slice-release-2 and top-release-3) with no entry for the spares; ``--release`` passes the slice and fails the top only on its two tool rows
+   * - W1
+     - ``control_word`` is lane 0's head word in every cycle, and ``symbol_take`` comes from the same word. A range test on the timing registers' whole enable stops the advance at about 31 of 32 symbol starts, whose first sample reads as an out-of-range slot. On the data select alone it still advances the timing at a bad packet, and on a term shared with CONFIG it drops the default CONFIG word, which reads as symbol 20.
+     - high
+     - The range test gates the TIMING decode alone, wherever it reaches the 24 timing registers, and no net that carries ``symbol_take``, the reset, ``packet_open`` or the CONFIG decode. The cut was traced back from the registers, and equivalence was run before routing.
+     - equiv and rtl of the patched top; bench cases ``range`` and ``range_reset``, whose symbol starts carry out-of-range bits; ``make eco-mutants``
+     - equiv and rtl pass on the patched top in runs eco-signoff-2 and eco-record-1, and equiv passed on the first patch before the corner-spacing fix (run eco-try-1); the patched bench passes all 12 runs, and ``make eco-mutants`` catches all 15 mutants of the range test, the test moved onto the advance, the select alone, the CONFIG decode or the packet state among them
+   * - W2
+     - The top bench reads ``tests/cases/top_*`` by a fixed path and the case generator writes beside itself, so a copy's new cases would never be read. Top synthesis hashes the root's design file, so synthesis of the copy would be skipped or overwrite the frozen netlist.
+     - high
+     - The copy has its own design file (eco/design.json), case folder (taken by the bench's ``CASE_FOLDER`` define), synthesis folder and checks, and the patched bench is run on the frozen RTL, where it must fail.
+     - bench item of the patched top; ``make eco-bench-frozen``
+     - the bench item passes 12 runs from the copy's case folder in runs eco-signoff-2 and eco-record-1; ``make eco-bench-frozen`` sees both range runs end in BENCH FAIL on release 1.1's RTL (in CI, run ci-clean-clone-8)
+   * - W3
+     - Routing only the new nets leaves the old wires of the cut net and of the used spares' tie nets on pins that have moved, where they block the pins or short to the new nets. Nets that gain a pin are routed whole again, so any M6 or M7 segment on them breaks the claim that only M1 to M5 change.
+     - high
+     - Nets that lose a pin are stripped and routed again and count as the patch's nets. The touched nets' layers were read from the frozen database before the frozen table was written, and those that lose M6 and M7 segments are named.
+     - routing, lvs and frozen items of the patched top; the stage's wire check against the frozen database
+     - routing, lvs (but its wells item, a ``tool:`` row) and frozen pass in runs eco-signoff-2 and eco-record-1, with 34 nets rerouted and V7 to M9 unchanged; 11 touched nets lose V5 to M7 segments and are named in runs/eco_patch.rst. The first route left ten M3 corner spacing faults against held wires (run eco-try-1), fixed in the routing stage
+   * - W4
+     - An AO22x1 spare after the decode's own driver would drive the select and enable logic of 24 registers, 25 to 40 fF. At SS its transition passes the 320 ps limit near 27 fF, and it adds 150 to 230 ps on top of the test's own gates and the 19 um between groups.
+     - high
+     - The cut is at the input of the decode's inverter ``_22571_``, so the decode's sized drivers keep their fanout and the spares drive one pin. The patched database was timed at SS and FF with 5% OCV and sign-off's extraction, with the slew of every patch net read, before the patch was routed for good.
+     - electrical and slack items of the patched top; ``make eco-timing``; flat timing of the patched top
+     - electrical and slack pass in runs eco-signoff-2 and eco-record-1; ``make eco-timing`` gives 93.8 ps of setup through the patch at SS and 512.1 ps at FF, and the worst touched net 259.9 ps of slew at SS against 320 ps; flat timing of the patched top (``make checks-eco``) gives +23.4 ps of setup and +6.4 ps of hold, as release 1.1
+   * - W5
+     - The patch cannot run under the top's name, since a run empties its folder and the project's checks read the top's results there. Under its own name the top's two ``tool:`` rows do not cover it, and runs/signoff.csv has no row for it, so it ends in SIGNOFF FAIL.
+     - medium
+     - Both ``tool:`` rows are listed under the patched top's name with the figures of its own run, with ``make top-ir`` and ``make wells`` run on the patched database, and its row is written by ``--record`` from a first clean run.
+     - the verdict of the patched top in the release run
+     - the patched top gives SIGNOFF OPEN with only ir and lvs open in run eco-record-1, whose ``--record`` wrote its row; ``make wells`` passes on the patched top (3,836 n-wells, 20,782 taps); ``make top-ir`` has not been run on it yet. The counting run from a clean checkout has not been made yet

@@ -930,3 +930,47 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - this table
+   * - eco-try-1
+     - top (release 1.2)
+     - first metal-only patch on release-1.1's build, sign-off in full: routing and drc failed on ten M3 corner spacing faults between patch nets and held wires; equiv, rtl and frozen passed
+     - +23.4
+     - 0
+     - +9.3
+     - 0
+     - 10 (M3.S.6)
+     - 32,579
+     - 4,639.5
+     - eco_patch.rst
+   * - eco-signoff-2
+     - top (release 1.2)
+     - patch routed with held shapes as obstructions, post-route check 0 new markers; sign-off open only on ir and lvs (tool rows), record failed for want of a row
+     - +23.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 32,579
+     - 4,639.5
+     - eco_patch.rst
+   * - eco-record-1
+     - top (release 1.2)
+     - ``--record`` on the same build: SIGNOFF OPEN, 28 passed, only ir and lvs open; wrote the row of bsc_top_eco
+     - +23.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 32,579
+     - 4,639.5
+     - eco_patch.rst
+   * - eco-views-1
+     - top (release 1.2)
+     - make eco-views on the patched top of eco-signoff-2: Liberty at SS, TT and FF, func and shift SDCs and SPEF; the LEF written again equals release 1.1's byte for byte
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - this table
