@@ -180,4 +180,4 @@ The plan was reviewed before design work by working concrete cases through it (R
      - medium
      - Both ``tool:`` rows are listed under the patched top's name with the figures of its own run, with ``make top-ir`` and ``make wells`` run on the patched database, and its row is written by ``--record`` from a first clean run.
      - the verdict of the patched top in the release run
-     - the patched top gives SIGNOFF OPEN with only ir and lvs open in run eco-record-1, whose ``--record`` wrote its row; ``make wells`` passes on the patched top (3,836 n-wells, 20,782 taps); ``make top-ir`` has not been run on it yet. The counting run from a clean checkout has not been made yet
+     - the patched top gives SIGNOFF OPEN with only ir and lvs open in run eco-record-1, whose ``--record`` wrote its row; the stand-ins pass on the patched top from build/checks_eco: ``make wells`` (3,836 n-wells, 20,782 taps) and ``make top-ir`` (1.46% VDD, 1.30% VSS, as in release 1.1). The counting run from a clean checkout has not been made yet
