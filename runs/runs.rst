@@ -974,3 +974,25 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - this table
+   * - eco-checks-1
+     - top (release 1.2)
+     - make checks-eco on the patched top of eco-signoff-2, from build/checks_eco: scan shift, four-state reset simulation, figures, wells, spares with the 15 used, flat timing, clock figures, spine paths, top drop and patch windows all pass with release 1.1's figures; 23 of the 346 drc windows hold the patch's wires
+     - +23.4
+     - 0
+     - +6.4 (flat)
+     - 0
+     - \-
+     - 32,579
+     - 4,639.5
+     - this table
+   * - ci-clean-clone-8
+     - both
+     - make ci through .ci/run from a clean clone of be35b0a with an empty environment, release 1.2's function checks included (22.5 minutes)
+     - 0 (slice)
+     - 0 (slice)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - this table

@@ -69,7 +69,7 @@ The figures below come from runs eco-signoff-2 and eco-record-1 on the build of 
 | flat setup and hold, both levels | 0 ps | +23.4 ps and +6.4 ps, boundary hold 52.0 ps at SS and 28.6 ps at FF, slice budgets met with 4.9 ps least margin, all as in release 1.1 | make checks-eco |
 | DRC, samples of windows | no class beyond a stock block's | 0 judged markers, 145,172 stock markers, 346 of 1,728 windows, of which 23 hold wires of the patch (make patch-windows) | eco-signoff-2 |
 
-The patched top gives SIGNOFF OPEN in run eco-record-1, with 28 items passed and only ir and lvs open, the same two `tool:` rows as the frozen top, listed again under its own name with the same figures (8.07% and 8.31%, 2,168 wells). The first run, eco-signoff-2, was open on the same two and failed only record, since runs/signoff.csv had no row for it yet. equiv and rtl compare the patched netlist with the patched RTL's synthesis and with the patched RTL. The patched bench adds two runs with new cases and passes all 12. On release 1.1's RTL it ends in BENCH FAIL (`make eco-bench-frozen`), and `make eco-mutants` catches all 15 mutants of the range test. The project's checks of the top pass on the patched top from build/checks_eco (`make checks-eco`): scan shift through all 36 chains, the four-state reset simulation of its layout netlist, the figures, the wells, the spares with the 15 used ones counted from eco/patch.tsv, flat timing at SS and FF in both modes, the clock figures (taps 277.9 to 278.7 ps, skew over both levels 83.9 ps), the spine's one-cycle paths (least 33.6 ps) and the top's drop (1.46% VDD, 1.30% VSS), each equal to release 1.1's; 23 of the 346 drc windows of the patched top's sample hold wires of the patch (`make patch-windows`). Not run yet: the counting `make signoff` from a clean checkout, `--release` on its databases, and `make views` for release 1.2 beyond the views of run eco-views-1.
+The patched top gives SIGNOFF OPEN in run eco-record-1, with 28 items passed and only ir and lvs open, the same two `tool:` rows as the frozen top, listed again under its own name with the same figures (8.07% and 8.31%, 2,168 wells). The first run, eco-signoff-2, was open on the same two and failed only record, since runs/signoff.csv had no row for it yet. equiv and rtl compare the patched netlist with the patched RTL's synthesis and with the patched RTL. The patched bench adds two runs with new cases and passes all 12. On release 1.1's RTL it ends in BENCH FAIL (`make eco-bench-frozen`), and `make eco-mutants` catches all 15 mutants of the range test. The project's checks of the top pass on the patched top from build/checks_eco (`make checks-eco`, run eco-checks-1): scan shift through all 36 chains, the four-state reset simulation of its layout netlist, the figures, the wells, the spares with the 15 used ones counted from eco/patch.tsv, flat timing at SS and FF in both modes, the clock figures (taps 277.9 to 278.7 ps, skew over both levels 83.9 ps), the spine's one-cycle paths (least 33.6 ps) and the top's drop (1.46% VDD, 1.30% VSS), each equal to release 1.1's; 23 of the 346 drc windows of the patched top's sample hold wires of the patch (`make patch-windows`). Not run yet: the counting `make signoff` from a clean checkout, `--release` on its databases, and `make views` for release 1.2 beyond the views of run eco-views-1.
 
 To build release 1.1 alone, run `make top-gds` and `signoff run signoff/bsc_top.toml`. To build release 1.2, run `make eco-layout` (which builds release 1.1 first) and `signoff run signoff/bsc_top_eco.toml`. `make signoff` builds and signs off the slice, the frozen top and the patched top, with their checks. The patch adds about 12 minutes of layout beside the top's sign-off and a sign-off run of 40 to 55 minutes beside the frozen top's checks, so `make signoff` is expected to take about an hour more than release 1.1's 3 h 42 min. That has not been measured yet.
 
