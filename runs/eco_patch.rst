@@ -57,6 +57,10 @@ layers that differ from the frozen GDS     M1 to M7, V1 to V6 (V5 to M7 removals
 
 ``make eco-layout`` takes 11 minutes on 8 routing threads, 7 of them in the XOR with the frozen GDS.
 
+.. figure:: pictures/bsc_eco_patch.png
+
+   the patch's wires around spine groups 43 to 46 (x = 60 to 130 um, y = 615 to 720 um): M2 blue, M3 green, M4 purple, M5 red; the 15 used spares filled orange, the other spares of the view outlined orange; the slice outline at the left (make eco-picture)
+
 Timing
 ------
 

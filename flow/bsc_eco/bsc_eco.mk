@@ -100,3 +100,10 @@ eco-timing: eco-final
 	  for run in frozen patched; do for corner in SS FF; do sed "s/^/$$run /" $(eco_out)/timing/$${run}_$$corner.txt; done; done > $(eco_out)/timing/summary.txt; \
 	  [ $$status -eq 0 ] && [ $$patched -eq 0 ] ))
 	@cat $(eco_out)/timing/summary.txt
+
+# the patch's wires over the cells around spine groups 43 to 46, used
+# spares filled, for runs/pictures
+.PHONY: eco-picture
+eco-picture: eco-final
+	$(PYTHON_EXE) flow/bsc_eco/picture.py $(eco_out)/6_final.def $(eco_out)/patch.png $(picture_lefs) \
+	  --lef $(slice_out)/bsc_slice.lef --nets $(eco_out)/1_patch_nets.tsv --patch $(eco_table) --box 60 615 130 720 --width 560
