@@ -156,28 +156,28 @@ The plan was reviewed before design work by working concrete cases through it (R
      - high
      - The range test gates the TIMING decode alone, wherever it reaches the 24 timing registers, and no net that carries ``symbol_take``, the reset, ``packet_open`` or the CONFIG decode. The cut was traced back from the registers, and equivalence was run before routing.
      - equiv and rtl of the patched top; bench cases ``range`` and ``range_reset``, whose symbol starts carry out-of-range bits; ``make eco-mutants``
-     - equiv and rtl pass on the patched top in runs eco-signoff-2 and eco-record-1, and equiv passed on the first patch before the corner-spacing fix (run eco-try-1); the patched bench passes all 12 runs, and ``make eco-mutants`` catches all 15 mutants of the range test, the test moved onto the advance, the select alone, the CONFIG decode or the packet state among them
+     - equiv and rtl pass on the patched top in runs eco-signoff-2, eco-record-1 and release-1.2, and equiv passed on the first patch before the corner-spacing fix (run eco-try-1); the patched bench passes all 12 runs, and ``make eco-mutants`` catches all 15 mutants of the range test, the test moved onto the advance, the select alone, the CONFIG decode or the packet state among them
    * - W2
      - The top bench reads ``tests/cases/top_*`` by a fixed path and the case generator writes beside itself, so a copy's new cases would never be read. Top synthesis hashes the root's design file, so synthesis of the copy would be skipped or overwrite the frozen netlist.
      - high
      - The copy has its own design file (eco/design.json), case folder (taken by the bench's ``CASE_FOLDER`` define), synthesis folder and checks, and the patched bench is run on the frozen RTL, where it must fail.
      - bench item of the patched top; ``make eco-bench-frozen``
-     - the bench item passes 12 runs from the copy's case folder in runs eco-signoff-2 and eco-record-1; ``make eco-bench-frozen`` sees both range runs end in BENCH FAIL on release 1.1's RTL (in CI, run ci-clean-clone-8)
+     - the bench item passes 12 runs from the copy's case folder in runs eco-signoff-2, eco-record-1 and release-1.2; ``make eco-bench-frozen`` sees both range runs end in BENCH FAIL on release 1.1's RTL (in CI, run ci-clean-clone-8)
    * - W3
      - Routing only the new nets leaves the old wires of the cut net and of the used spares' tie nets on pins that have moved, where they block the pins or short to the new nets. Nets that gain a pin are routed whole again, so any M6 or M7 segment on them breaks the claim that only M1 to M5 change.
      - high
      - Nets that lose a pin are stripped and routed again and count as the patch's nets. The touched nets' layers were read from the frozen database before the frozen table was written, and those that lose M6 and M7 segments are named.
      - routing, lvs and frozen items of the patched top; the stage's wire check against the frozen database
-     - routing, lvs (but its wells item, a ``tool:`` row) and frozen pass in runs eco-signoff-2 and eco-record-1, with 34 nets rerouted and V7 to M9 unchanged; 11 touched nets lose V5 to M7 segments and are named in runs/eco_patch.rst. The first route left ten M3 corner spacing faults against held wires (run eco-try-1), fixed in the routing stage
+     - routing, lvs (but its wells item, a ``tool:`` row) and frozen pass in runs eco-signoff-2, eco-record-1 and release-1.2, with 34 nets rerouted and V7 to M9 unchanged; 11 touched nets lose V5 to M7 segments and are named in runs/eco_patch.rst. The first route left ten M3 corner spacing faults against held wires (run eco-try-1), fixed in the routing stage
    * - W4
      - An AO22x1 spare after the decode's own driver would drive the select and enable logic of 24 registers, 25 to 40 fF. At SS its transition passes the 320 ps limit near 27 fF, and it adds 150 to 230 ps on top of the test's own gates and the 19 um between groups.
      - high
      - The cut is at the input of the decode's inverter ``_22571_``, so the decode's sized drivers keep their fanout and the spares drive one pin. The patched database was timed at SS and FF with 5% OCV and sign-off's extraction, with the slew of every patch net read, before the patch was routed for good.
      - electrical and slack items of the patched top; ``make eco-timing``; flat timing of the patched top
-     - electrical and slack pass in runs eco-signoff-2 and eco-record-1; ``make eco-timing`` gives 93.8 ps of setup through the patch at SS and 512.1 ps at FF, and the worst touched net 259.9 ps of slew at SS against 320 ps; flat timing of the patched top (``make checks-eco``) gives +23.4 ps of setup and +6.4 ps of hold, as release 1.1
+     - electrical and slack pass in runs eco-signoff-2, eco-record-1 and release-1.2; ``make eco-timing`` gives 93.8 ps of setup through the patch at SS and 512.1 ps at FF, and the worst touched net 259.9 ps of slew at SS against 320 ps; flat timing of the patched top (``make checks-eco``) gives +23.4 ps of setup and +6.4 ps of hold, as release 1.1
    * - W5
      - The patch cannot run under the top's name, since a run empties its folder and the project's checks read the top's results there. Under its own name the top's two ``tool:`` rows do not cover it, and runs/signoff.csv has no row for it, so it ends in SIGNOFF FAIL.
      - medium
      - Both ``tool:`` rows are listed under the patched top's name with the figures of its own run, with ``make top-ir`` and ``make wells`` run on the patched database, and its row is written by ``--record`` from a first clean run.
      - the verdict of the patched top in the release run
-     - the patched top gives SIGNOFF OPEN with only ir and lvs open in run eco-record-1, whose ``--record`` wrote its row; the stand-ins pass on the patched top from build/checks_eco: ``make wells`` (3,836 n-wells, 20,782 taps) and ``make top-ir`` (1.46% VDD, 1.30% VSS, as in release 1.1). The counting run from a clean checkout has not been made yet
+     - run eco-record-1 wrote the patched top's row with ``--record``; in the counting run release-1.2 it gives SIGNOFF OPEN with only ir and lvs open and record passing, and ``--release`` fails on those two only; the stand-ins pass on the patched top from build/checks_eco in the same run: ``make wells`` (3,836 n-wells, 20,782 taps) and ``make top-ir`` (1.46% VDD, 1.30% VSS, as in release 1.1)

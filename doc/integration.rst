@@ -154,7 +154,7 @@ Release 1.2 ignores a TIMING packet on lane 0 whose subframe is 10 or more, whos
 
 The change is made on release 1.1's routed top from spare cells of the spine, with no cell added, removed, moved or resized, so placement, fill and every base layer stay as taped out. Ports, pins, the outline and the clock tree are unchanged, and so is the slice. The sign-off configuration of the patched top is signoff/bsc_top_eco.toml, and its views come from ``make eco-views``.
 
-.. table:: masks of release 1.2 against release 1.1 (run eco-signoff-2)
+.. table:: masks of release 1.2 against release 1.1 (runs eco-signoff-2 and release-1.2)
 
    =================== ============================================================
    layers              change
@@ -167,7 +167,7 @@ The change is made on release 1.1's routed top from spare cells of the spine, wi
 
 The range test uses 15 spare cells of spine groups 43 to 46, which stand at x = 115 um between the control decode and lane 0's head register. Group 46 gives its AO22, NAND2, NOR2 and both inverters, group 45 its AO22, NAND2, NOR2 and ``inv0``, and groups 44 and 43 their AO22, NAND2 and NOR2. eco/patch.tsv lists every connection. The remaining cells of those four groups and all cells of the other 51 spine groups and of the slice's 20 groups are still free, 480 of the spine's 495 spare cells in all (the four used groups keep their buffers, XOR2s and flops). The decode's inverter ``_22571_`` takes the test's output in place of ``control_word[56]``.
 
-Setup through the patched path is 93.8 ps at SS and 512.1 ps at FF (311.4 and 622.7 ps in release 1.1), and hold 392.6 and 189.0 ps, with 5% OCV and the sign-off extraction (make eco-timing). The block's worst setup and hold and its port timing do not change.
+Setup through the patched path is 93.8 ps at SS and 512.1 ps at FF (311.4 and 622.7 ps in release 1.1), and hold 392.6 and 189.0 ps, with 5% OCV and the sign-off extraction (make eco-timing). The block's worst setup and hold and its port timing do not change: in run release-1.2 no figure that the sign-off command gives for both tops differs by more than 2 ps, and the patched top is open on the same two items as release 1.1's top.
 
 Power
 -----

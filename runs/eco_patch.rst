@@ -44,16 +44,16 @@ Each paired a patch net with a held net. The router's rule check applies corner 
 
 Fix: the scratch session also draws every special shape on M1 to M5 within 4 um of the patch's pins as an obstruction (142,740 copies), so the router keeps the rule itself. A post-route check (flow/bsc_eco/route_check.py) was added to the stage. It prepares the patched database as sign-off's routing item does and runs the router's rule check over the patch with sign-off's tile size, and fails on any marker that the same check of the frozen database lacks. On the first route it failed with the ten markers.
 
-========================================== ============= =============
-figure                                     eco-try-1     eco-signoff-2
-========================================== ============= =============
-nets routed again                          34            34
-router violations                          0             0
-new markers of the post-route check        10            0
-wire, um / vias                            1,447 / 1,062 1,523 / 760
-held nets and wire codes differing         0             0
-layers that differ from the frozen GDS     M1 to M7, V1 to V6 (V5 to M7 removals only)
-========================================== ============= =============
+========================================== ==================== ============================================
+figure                                     eco-try-1            eco-signoff-2
+========================================== ==================== ============================================
+nets routed again                          34                   34
+router violations                          0                    0
+new markers of the post-route check        10                   0
+wire, um / vias                            1,447 / 1,062        1,523 / 760
+held nets and wire codes differing         0                    0
+layers that differ from the frozen GDS     M1 to M7, V1 to V6   M1 to M7, V1 to V6 (V5 to M7 removals only)
+========================================== ==================== ============================================
 
 ``make eco-layout`` takes 11 minutes on 8 routing threads, 7 of them in the XOR with the frozen GDS.
 
@@ -66,11 +66,11 @@ Timing
 
 ``make eco-timing`` times the frozen and the patched database at SS and FF with 5% OCV, sign-off's extraction and the slice's own views, one corner a session, in both modes. It fails on negative slack, on an electrical violation, on setup through the patch under 30 ps, and on a touched net over its limits. In ps:
 
-============= ============ ============ ================== ================
-corner, mode  setup        hold         setup via _22571_  hold via _22571_
-============= ============ ============ ================== ================
-SS func       23.4 (23.4)  20.3 (20.3)  93.8 (311.4)       392.6 (304.7)
-FF func       210.4 (210.2) 9.3 (9.3)   512.1 (622.7)      189.0 (152.9)
-============= ============ ============ ================== ================
+============= ============== ============ ================== ================
+corner, mode  setup          hold         setup via _22571_  hold via _22571_
+============= ============== ============ ================== ================
+SS func       23.4 (23.4)    20.3 (20.3)  93.8 (311.4)       392.6 (304.7)
+FF func       210.4 (210.2)  9.3 (9.3)    512.1 (622.7)      189.0 (152.9)
+============= ============== ============ ================== ================
 
 Frozen figures are in brackets. Shift mode moves by 0.3 ps at most. No pin breaks its slew or capacitance limit. The worst slew of a touched net at SS is ``control_word[56]`` at 259.9 ps (223.0 frozen) against 320 ps, then ``net10938`` at 199.2 ps. The top's worst setup path, lane 7's head start to the symbol table's pointer, is not touched.

@@ -996,3 +996,14 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - this table
+   * - release-1.2
+     - both
+     - make signoff THREADS=8 TOP_THREADS=8 on a clean clone of 36a324a with an empty build folder, 4 h 11 min: slice SIGNOFF PASS; top and patched top SIGNOFF OPEN with only ir and lvs (tool rows), record passing at all three; every project check passes on both tops; --release on the patched top fails on ir and lvs only; 23 drc windows hold the patch
+     - +23.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 32,579
+     - 4,639.5
+     - release_1_2.rst

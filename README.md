@@ -4,7 +4,7 @@ Mazzano-BSC is the uplink beamspace compression engine of a 64T64R radio unit. I
 
 ![routed top: eight slices beside the spine column, lane pins on the north edge, egress on the south edge](runs/pictures/bsc_top_route.png)
 
-This README describes release 1.1, whose layout and figures come from commit 42b5aa4. Run release-1.1 built that commit with `make signoff THREADS=8 TOP_THREADS=8` from a clean checkout with an empty build folder, and then ran `signoff run --release` at both levels and the drc item on four further samples (runs/release_1_1.rst). Unless a row names another run, the figures below are from run release-1.1. It repeated run spares-2, the run that wrote both rows of runs/signoff.csv, figure for figure. Release 1.2, a metal-only change of the top's TIMING decode on release 1.1's layout, is described in its own section below. It has been built and run through the command on release 1.1's build, but its counting run, `make signoff` from a clean checkout of the commit that holds its row of runs/signoff.csv, has not been made yet.
+This README describes release 1.1, whose layout and figures come from commit 42b5aa4. Run release-1.1 built that commit with `make signoff THREADS=8 TOP_THREADS=8` from a clean checkout with an empty build folder, and then ran `signoff run --release` at both levels and the drc item on four further samples (runs/release_1_1.rst). Unless a row names another run, the figures below are from run release-1.1. It repeated run spares-2, the run that wrote both rows of runs/signoff.csv, figure for figure. Release 1.2, a metal-only change of the top's TIMING decode on release 1.1's layout, is described in its own section below. Its figures come from run release-1.2, `make signoff THREADS=8 TOP_THREADS=8` from a clean checkout of commit 36a324a, which holds its row of runs/signoff.csv, with an empty build folder (runs/release_1_2.rst). That run built release 1.1 again, and its slice and frozen top gave the same verdicts and figures as run release-1.1.
 
 ## Targets
 
@@ -57,32 +57,32 @@ Mutants of the top: the top bench catches 29 of 30. The survivor changes the con
 
 Release 1.2 ignores a TIMING packet whose subframe is 10 or more, whose slot is 2 or more or whose symbol is 14 or more (doc/integration.rst, section Release 1.2). The change is made in metal only on release 1.1's routed top, from 15 spare cells of spine groups 43 to 46. Release 1.1 stays as it is: its RTL, benches, cases, scripts, sign-off configurations and rows in runs/signoff.csv are unchanged. The RTL, model, case generator, bench and interface manual of release 1.2 are a patch, eco/timing_range.patch, that `make eco-source` applies to a copy in build/bsc_eco/src, with its own design file (eco/design.json), case folder and synthesis (`make eco-synth`). `make eco-layout` reads build/bsc_top/6_final.odb and writes the patched top to build/bsc_eco, routing only the patch's 34 nets with every other wire held (runs/eco_patch.rst). Its sign-off configuration is signoff/bsc_top_eco.toml.
 
-The figures below come from runs eco-signoff-2 and eco-record-1 on the build of run release-1.1, at commit be35b0a, where `make` found every frozen stage unchanged. Every figure of the top that runs/signoff.csv records equals release 1.1's: setup +23.4 ps, hold +9.3 ps, 4,639.5 um2 of cells, 26,366 timed endpoints and 393.4 mW.
+The figures below come from run release-1.2, from commit 36a324a. Every figure of the top that runs/signoff.csv records equals release 1.1's: setup +23.4 ps, hold +9.3 ps, 4,639.5 um2 of cells, 26,366 timed endpoints and 393.4 mW. No figure that the command reports for both tops moved by more than 2 ps; only the patched path's own slack and the slew of `control_word[56]` did (rows below).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | eco-record-1, frozen item |
-| nets routed again | the patch's own | 34 (15 new, 14 that gain a pin, 5 that lose one) | eco-record-1, frozen item |
-| layers kept | V7 to M9 and the base layers | unchanged; M1 to M5 and V1 to V4 carry the patch, V5 to M7 lose the old segments of 11 of its nets | eco-record-1, make eco-layout |
+| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | release-1.2, frozen item |
+| nets routed again | the patch's own | 34 (15 new, 14 that gain a pin, 5 that lose one) | release-1.2, frozen item |
+| layers kept | V7 to M9 and the base layers | unchanged; M1 to M5 and V1 to V4 carry the patch, V5 to M7 lose the old segments of 11 of its nets | release-1.2, frozen item and make eco-layout |
 | setup through the patch at SS and FF | 30 ps (own margin) | 93.8 ps and 512.1 ps (311.4 and 622.7 in release 1.1) | make eco-timing |
 | slew of the touched nets at SS | 320 ps | at most 259.9 ps (``control_word[56]``) | make eco-timing |
-| flat setup and hold, both levels | 0 ps | +23.4 ps and +6.4 ps, boundary hold 52.0 ps at SS and 28.6 ps at FF, slice budgets met with 4.9 ps least margin, all as in release 1.1 | make checks-eco |
-| DRC, samples of windows | no class beyond a stock block's | 0 judged markers, 145,172 stock markers, 346 of 1,728 windows, of which 23 hold wires of the patch (make patch-windows) | eco-signoff-2 |
+| flat setup and hold, both levels | 0 ps | +23.4 ps and +6.4 ps, boundary hold 52.0 ps at SS and 28.6 ps at FF, slice budgets met with 4.9 ps least margin, all as in release 1.1 | release-1.2, make checks-eco |
+| DRC, samples of windows | no class beyond a stock block's | 0 judged markers, 145,172 stock markers, 346 of 1,728 windows, of which 23 hold wires of the patch (make patch-windows) | release-1.2 |
 
-The patched top gives SIGNOFF OPEN in run eco-record-1, with 28 items passed and only ir and lvs open, the same two `tool:` rows as the frozen top, listed again under its own name with the same figures (8.07% and 8.31%, 2,168 wells). The first run, eco-signoff-2, was open on the same two and failed only record, since runs/signoff.csv had no row for it yet. equiv and rtl compare the patched netlist with the patched RTL's synthesis and with the patched RTL. The patched bench adds two runs with new cases and passes all 12. On release 1.1's RTL it ends in BENCH FAIL (`make eco-bench-frozen`), and `make eco-mutants` catches all 15 mutants of the range test. The project's checks of the top pass on the patched top from build/checks_eco (`make checks-eco`, run eco-checks-1): scan shift through all 36 chains, the four-state reset simulation of its layout netlist, the figures, the wells, the spares with the 15 used ones counted from eco/patch.tsv, flat timing at SS and FF in both modes, the clock figures (taps 277.9 to 278.7 ps, skew over both levels 83.9 ps), the spine's one-cycle paths (least 33.6 ps) and the top's drop (1.46% VDD, 1.30% VSS), each equal to release 1.1's; 23 of the 346 drc windows of the patched top's sample hold wires of the patch (`make patch-windows`). Not run yet: the counting `make signoff` from a clean checkout, `--release` on its databases, and `make views` for release 1.2 beyond the views of run eco-views-1.
+The patched top gives SIGNOFF OPEN in run release-1.2, with 29 items passed and only ir and lvs open, the same two `tool:` rows as the frozen top, listed again under its own name with the same figures (8.07% and 8.31%, 2,168 wells). frozen, equiv, rtl, bench, mutants and record pass. `signoff run signoff/bsc_top_eco.toml --release` on the same databases fails on those two items only, as the frozen top's does in run release-1.1, since it counts an open row as a failure. Before it, run eco-signoff-2 was open on the same two and failed only record, since runs/signoff.csv had no row yet, and run eco-record-1 wrote the row with `--record`. equiv and rtl compare the patched netlist with the patched RTL's synthesis and with the patched RTL. The patched bench adds two runs with new cases and passes all 12. On release 1.1's RTL it ends in BENCH FAIL (`make eco-bench-frozen`), and `make eco-mutants` catches all 15 mutants of the range test. The project's checks of the top pass on the patched top from build/checks_eco (`make checks-eco`, part of `make signoff`): scan shift through all 36 chains, the four-state reset simulation of its layout netlist, the figures, the wells, the spares with the 15 used ones counted from eco/patch.tsv, flat timing at SS and FF in both modes, the clock figures (taps 277.9 to 278.7 ps, skew over both levels 83.9 ps), the spine's one-cycle paths (least 33.6 ps) and the top's drop (1.46% VDD, 1.30% VSS), each equal to release 1.1's. 23 of the 346 drc windows of the patched top's sample hold wires of the patch (`make patch-windows`), so no further seed was drawn. The views of release 1.2 are those of run eco-views-1, written from the same patched layout (its DEF equals run release-1.2's).
 
-To build release 1.1 alone, run `make top-gds` and `signoff run signoff/bsc_top.toml`. To build release 1.2, run `make eco-layout` (which builds release 1.1 first) and `signoff run signoff/bsc_top_eco.toml`. `make signoff` builds and signs off the slice, the frozen top and the patched top, with their checks. The patch adds about 12 minutes of layout beside the top's sign-off and a sign-off run of 40 to 55 minutes beside the frozen top's checks, so `make signoff` is expected to take about an hour more than release 1.1's 3 h 42 min. That has not been measured yet.
+To build release 1.1 alone, run `make top-gds` and `signoff run signoff/bsc_top.toml`. To build release 1.2, run `make eco-layout` (which builds release 1.1 first) and `signoff run signoff/bsc_top_eco.toml`. `make signoff` builds and signs off the slice, the frozen top and the patched top, with their checks. It took 4 h 11 min on 15 cores in run release-1.2, against 3 h 42 min for release 1.1 alone.
 
 ## Test command and tools
 
     make ci
 
-It runs the model's unit tests, checks that tests/cases/ matches its generator, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through placement, runs `signoff run --early` on the placed slice and on the synthesized top, holds the placed slice to its floorplan and scan targets, and runs release 1.2's function checks (`make ci-eco`: the patched copy, its bench on release 1.1's RTL, the range test's mutants and `--only lock,design,bench,coverage,mutants` of signoff/bsc_top_eco.toml), in about 25 minutes. `make signoff THREADS=8 TOP_THREADS=8` rebuilds both levels from the RTL to GDS, runs the command on each and the project's own checks (`make checks`, checks/checks.mk), and fails if any of them fails. It took 3 h 42 min on 15 cores in run release-1.1. The placer and router give the same layout only at the same thread counts, and the rows of runs/signoff.csv, which the record item compares, come from a run at these two. `make views` writes the hand-off views of both levels, which doc/integration.rst lists with the rest of what the chip needs. The build folder is `build/`.
+It runs the model's unit tests, checks that tests/cases/ matches its generator, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through placement, runs `signoff run --early` on the placed slice and on the synthesized top, holds the placed slice to its floorplan and scan targets, and runs release 1.2's function checks (`make ci-eco`: the patched copy, its bench on release 1.1's RTL, the range test's mutants and `--only lock,design,bench,coverage,mutants` of signoff/bsc_top_eco.toml), in about 25 minutes. `make signoff THREADS=8 TOP_THREADS=8` rebuilds both levels from the RTL to GDS, runs the command on each and the project's own checks (`make checks`, checks/checks.mk), and fails if any of them fails. It took 4 h 11 min on 15 cores in run release-1.2, and 3 h 42 min in run release-1.1, before the patched top was part of it. The placer and router give the same layout only at the same thread counts, and the rows of runs/signoff.csv, which the record item compares, come from a run at these two. `make views` writes the hand-off views of both levels, which doc/integration.rst lists with the rest of what the chip needs. The build folder is `build/`.
 
 The flow needs OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy and the klayout module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command, configured by signoff/bsc_slice.toml, signoff/bsc_top.toml and signoff/bsc_top_eco.toml. doc/plan.rst is the specification with the floorplan and clocking, doc/interface.rst the interface manual of release 1.1 (release 1.2's is in the patched copy), doc/design_review.rst the review table, and runs/ the table of runs with a record of each run that decided something.
 
 ## Releases
 
-- 1.2, not released yet: the TIMING range test as a metal-only change from the spine's spares, built and run through the command on release 1.1's build (runs eco-signoff-2 and eco-record-1); its counting run is outstanding.
+- 1.2, built from commit 36a324a (run release-1.2): the TIMING range test as a metal-only change of release 1.1's top from 15 spine spares, open at the top on the same two `tool:` rows.
 - 1.1, built from commit 42b5aa4 (run release-1.1): spare groups at both levels for metal-only changes, and the top closed with only the two `tool:` rows open.
 - 1.0, commit 9ebf401: the slice signed off; the top built with its clock H-tree, missing setup inside the spine (run closure-5).
