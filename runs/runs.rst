@@ -1007,3 +1007,14 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - 32,579
      - 4,639.5
      - release_1_2.rst
+   * - ci-clean-clone-9
+     - both
+     - make ci through .ci/run from a clean clone of fa7e75a with an empty environment (23.8 minutes)
+     - 0 (slice)
+     - 0 (slice)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - this table
