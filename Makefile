@@ -170,3 +170,4 @@ clean:
 -include checks/checks.mk
 -include flow/bsc_eco/bsc_eco.mk
 -include eco/eco.mk
+-include k24/k24.mk

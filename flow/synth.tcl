@@ -6,6 +6,11 @@ set out $::env(OUT)
 source flow/platform.tcl
 source flow/$block/setup.tcl
 
+# a block over the SLVT share maps without it, and repair adds it where paths fail
+if {[info exists synth_flavours]} {
+  set flavours $synth_flavours
+}
+
 proc yosys_lines {args} {
   split [string trim [tee -q -s result.string {*}$args]] "\n"
 }

@@ -1,0 +1,1 @@
+source flow/bsc_slice/eco.tcl
