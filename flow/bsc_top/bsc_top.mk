@@ -1,20 +1,26 @@
-top_out ?= build/bsc_top
-slice_out = build/bsc_slice
+# release 1.1's names, which TOP_LINE=k24 replaces with the derivative's (k24/top.mk)
+top_name = bsc_top
+slice_name = bsc_slice
+top_design = design.json
+top_config = signoff/bsc_top.toml
+top_make_files = flow/bsc_top/bsc_top.mk
+top_out ?= build/$(top_name)
+slice_out = build/$(slice_name)
 TOP_THREADS ?= 6
 PYTHON_EXE ?= python3
 top_openroad = TOP_BUILD=$(top_out) THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
 
-top_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+top_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(top_design)"))["files"]))')
 top_common = flow/platform.tcl flow/bsc_top/setup.tcl
 top_sdc = $(wildcard constraints/bsc_top_*.sdc)
-slice_views = $(slice_out)/bsc_slice.lef $(foreach corner,SS TT FF,$(slice_out)/bsc_slice_$(corner).lib) $(slice_out)/bsc_slice_SS_budget.lib
+slice_views = $(slice_out)/$(slice_name).lef $(foreach corner,SS TT FF,$(slice_out)/$(slice_name)_$(corner).lib) $(slice_out)/$(slice_name)_SS_budget.lib
 slice_budget_inputs = flow/bsc_top/budget_view.py constraints/bsc_slice_func.sdc constraints/bsc_slice_common.sdc
 
 .PHONY: top-synth slice-views top-floorplan top-place top-picture top-early
 
 top-synth:
 	@mkdir -p $(top_out)
-	$(call stage,$(top_out)/1_synth.v,$(top_rtl) flow/synth.tcl $(top_common),$(top_out)/1_synth.log,BLOCK=bsc_top OUT=$(top_out) $(YOSYS) -c flow/synth.tcl)
+	$(call stage,$(top_out)/1_synth.v,$(top_rtl) flow/synth.tcl $(top_common),$(top_out)/1_synth.log,BLOCK=$(top_name) OUT=$(top_out) $(YOSYS) -c flow/synth.tcl)
 	@cat $(top_out)/synth_counts.txt
 
 # views of the routed slice; SLICE_VIEW_STAGE=4_cts starts the top before
@@ -23,8 +29,8 @@ SLICE_VIEW_STAGE ?= 6_final
 slice_view_db = $(slice_out)/$(SLICE_VIEW_STAGE).odb $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(slice_out)/6_final.spef)
 
 slice-views: $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),final,cts)
-	$(call stage,$(slice_out)/bsc_slice.lef,$(slice_view_db) flow/bsc_top/slice_views.tcl $(slice_budget_inputs) $(top_common),$(slice_out)/slice_views.log,(for corner in SS TT FF; do CORNER=$$corner SLICE_DB=$(firstword $(slice_view_db)) $(top_openroad) flow/bsc_top/slice_views.tcl || exit 1; done && \
-	  $(PYTHON_EXE) flow/bsc_top/budget_view.py $(slice_out)/bsc_slice_SS.lib $(slice_out)/bsc_slice_SS.clock constraints/bsc_slice_func.sdc constraints/bsc_slice_common.sdc $(slice_out)/bsc_slice_SS_budget.lib))
+	$(call stage,$(slice_out)/$(slice_name).lef,$(slice_view_db) flow/bsc_top/slice_views.tcl $(slice_budget_inputs) $(top_common),$(slice_out)/slice_views.log,(for corner in SS TT FF; do CORNER=$$corner SLICE_DB=$(firstword $(slice_view_db)) $(top_openroad) flow/bsc_top/slice_views.tcl || exit 1; done && \
+	  $(PYTHON_EXE) flow/bsc_top/budget_view.py $(slice_out)/$(slice_name)_SS.lib $(slice_out)/$(slice_name)_SS.clock constraints/bsc_slice_func.sdc constraints/bsc_slice_common.sdc $(slice_out)/$(slice_name)_SS_budget.lib))
 
 top-floorplan: top-synth slice-views
 	$(call stage,$(top_out)/2_floorplan.odb,$(top_out)/1_synth.v $(slice_views) flow/bsc_top/floorplan.tcl flow/scan.tcl $(top_common) $(top_sdc),$(top_out)/2_floorplan.log,$(top_openroad) flow/bsc_top/floorplan.tcl)
@@ -37,10 +43,10 @@ top-picture: top-place
 	$(PYTHON_EXE) flow/bsc_top/picture.py $(top_out)/3_place.def $(top_out)/place.png \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(foreach tag,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-	  --lef $(slice_out)/bsc_slice.lef
+	  --lef $(slice_out)/$(slice_name).lef
 
 top-early: top-place
-	signoff run signoff/bsc_top.toml --early $(top_out)/3_place.odb
+	signoff run $(top_config) --early $(top_out)/3_place.odb
 
 .PHONY: top-cts
 
@@ -50,7 +56,7 @@ top-cts: top-place
 
 .PHONY: top-grt top-route top-eco top-final top-gds
 
-top_stage = BLOCK=bsc_top OUT=$(top_out) $(top_openroad)
+top_stage = BLOCK=$(top_name) OUT=$(top_out) $(top_openroad)
 
 top-grt: top-cts
 	$(call stage,$(top_out)/5_1_grt.odb,$(top_out)/4_cts.odb $(slice_views) flow/global_route.tcl flow/bsc_top/global_route.tcl $(top_common) $(top_sdc),$(top_out)/5_1_grt.log,$(top_stage) flow/bsc_top/global_route.tcl)
@@ -85,13 +91,13 @@ top-final: top-eco
 # the slice's copies of the kit's cells would hold every shape twice. The top
 # is streamed with an empty slice cell instead, and the slice's GDS is joined
 # in front of it, since blend mode 2 keeps the first cell of each name.
-top_gds_lefs = $(gds_lefs) $(slice_out)/bsc_slice.lef
+top_gds_lefs = $(gds_lefs) $(slice_out)/$(slice_name).lef
 top_gds_cells = $(gds_cells) $(slice_out)/6_final.gds
 top-gds: top-final gds
-	$(call stage,$(top_out)/6_final.gds,$(top_out)/6_final.def $(top_gds_lefs) $(top_gds_cells) flow/bsc_top/bsc_top.mk,$(top_out)/6_gds.log,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	$(call stage,$(top_out)/6_final.gds,$(top_out)/6_final.def $(top_gds_lefs) $(top_gds_cells) $(top_make_files),$(top_out)/6_gds.log,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(platform_dir)/KLayout/asap7.lyt --output $(top_out)/klayout.lyt \
 	    --lef-files $(top_gds_lefs) --reference-dir $(top_out) && \
-	  GDS_ALLOW_EMPTY='fakeram.*|bsc_slice' klayout -zz -rd design_name=bsc_top -rd in_def=$(top_out)/6_final.def \
+	  GDS_ALLOW_EMPTY='fakeram.*|$(slice_name)' klayout -zz -rd design_name=$(top_name) -rd in_def=$(top_out)/6_final.def \
 	    -rd in_files="$(gds_cells)" -rd seal_file="" -rd out_file=$(top_out)/6_top_only.gds \
 	    -rd tech_file=$(top_out)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py && \
 	  strm2gds --blend-mode=2 $(slice_out)/6_final.gds+$(top_out)/6_top_only.gds $(top_out)/6_final.gds)
@@ -104,10 +110,10 @@ top_views_inputs = $(top_out)/6_final.odb $(top_out)/6_final.spef $(slice_views)
   flow/bsc_top/top_views.tcl $(top_common) $(top_sdc)
 top-views: top-final
 	@mkdir -p $(top_views_out)
-	$(call stage,$(top_views_out)/bsc_top.lef,$(top_views_inputs),$(top_views_out)/top_views.log,( \
+	$(call stage,$(top_views_out)/$(top_name).lef,$(top_views_inputs),$(top_views_out)/top_views.log,( \
 	  for corner in SS TT FF; do CORNER=$$corner VIEWS_OUT=$(top_views_out) $(top_openroad) flow/bsc_top/top_views.tcl || exit 1; done; \
 	  for mode in func shift; do MODE=$$mode VIEWS_OUT=$(top_views_out) $(top_openroad) flow/bsc_top/top_views.tcl || exit 1; done; \
-	  for corner in SS TT FF; do cp $(top_out)/6_final.spef $(top_views_out)/bsc_top_$$corner.spef || exit 1; done))
+	  for corner in SS TT FF; do cp $(top_out)/6_final.spef $(top_views_out)/$(top_name)_$$corner.spef || exit 1; done))
 
 # pictures of the final layouts, for the README and runs/pictures
 picture_lefs = $(foreach file,$(gds_lefs),--lef $(file))
@@ -115,4 +121,4 @@ picture_lefs = $(foreach file,$(gds_lefs),--lef $(file))
 pictures: final top-final
 	$(PYTHON_EXE) flow/bsc_top/picture.py $(slice_out)/6_final.def $(slice_out)/final.png $(picture_lefs) --pin-layer M4 --width 360
 	$(PYTHON_EXE) flow/bsc_top/picture.py $(top_out)/6_final.def $(top_out)/final.png $(picture_lefs) \
-	  --lef $(slice_out)/bsc_slice.lef --width 240
+	  --lef $(slice_out)/$(slice_name).lef --width 240

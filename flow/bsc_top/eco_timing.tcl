@@ -1,5 +1,5 @@
 source flow/platform.tcl
-source flow/bsc_top/setup.tcl
+source [expr {[info exists ::env(TOP_SETUP)] ? $::env(TOP_SETUP) : "flow/bsc_top/setup.tcl"}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set database $::env(ECO_DB)
 set spef $::env(ECO_SPEF)
@@ -7,7 +7,7 @@ set label $::env(ECO_LABEL)
 
 read_db $database
 set slice_budget_lib $slice_lib
-set slice_lib $slice_dir/bsc_slice_SS.lib
+set slice_lib $slice_dir/${slice_master}_SS.lib
 read_corners $flavours
 set ::clock_tree_built 1
 
@@ -49,7 +49,7 @@ foreach mode {func shift} {
 read_sdc constraints/bsc_top_func.sdc
 source [file rootname $::slice_budget_lib].tcl
 set worst_input ""
-foreach slice [get_cells -filter "ref_name == bsc_slice" u_slice_*] {
+foreach slice [get_cells -filter "ref_name == $slice_master" u_slice_*] {
   set clock [get_property [get_pins [get_full_name $slice]/clk] arrival_max_rise]
   foreach pin [get_pins -of_objects $slice -filter "direction == input"] {
     set port [lindex [split [get_full_name $pin] /] end]

@@ -1,5 +1,5 @@
 source flow/platform.tcl
-source flow/bsc_top/setup.tcl
+source [expr {[info exists ::env(TOP_SETUP)] ? $::env(TOP_SETUP) : "flow/bsc_top/setup.tcl"}]
 source flow/scan.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
@@ -12,9 +12,9 @@ read_sdc $sdc_flow
 
 # die from the slice outline
 set block [ord::get_db_block]
-set slice_master [[ord::get_db] findMaster bsc_slice]
-set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
-set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set master [[ord::get_db] findMaster $slice_master]
+set slice_width [ord::dbu_to_microns [$master getWidth]]
+set slice_height [ord::dbu_to_microns [$master getHeight]]
 set die_width [expr {2 * $slice_width + $spine_width}]
 set die_height [expr {4 * $slice_height + 2 * $band_height}]
 set die_middle [expr {$die_width / 2.0}]
@@ -31,12 +31,12 @@ swap_scan_flops
 # slices
 set slices {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "bsc_slice"} {
+  if {[[$inst getMaster] getName] eq $slice_master} {
     lappend slices $inst
   }
 }
 if {[llength $slices] != 8} {
-  error "expected 8 bsc_slice instances, found [llength $slices]"
+  error "expected 8 $slice_master instances, found [llength $slices]"
 }
 
 # the registers that launch the slices' functional inputs take the SLVT scan
@@ -371,6 +371,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # M8 and M9 carry power only. Each rail's M9 straps lie 20 um apart, and the
 # bumps of a rail stand on every other strap of it.
+set bump_west 0.0
+set bump_east $die_width
+# a centred array takes as many columns as fit with half a pad to spare at
+# each edge, and the M9 straps move by less than 5 um so that one lies under
+# its west column
+if {$bump_centred} {
+  set column_count [expr {int(($die_width - $bump_pad - $m9_pitch / 2) / $bump_pitch) + 1}]
+  set bump_west [expr {($die_width - ($column_count - 1) * $bump_pitch - $m9_pitch / 2) / 2}]
+  set bump_east [expr {$die_width - $bump_west}]
+  set strap_step [expr {$m9_pitch / 2}]
+  set shift [expr {$bump_west - $m9_offset - round(($bump_west - $m9_offset) / $strap_step) * $strap_step}]
+  set m9_offset [expr {$m9_offset + $shift}]
+  utl::report [format "bump array centred: columns %.3f to %.3f um, M9 offset %.3f um" $bump_west $bump_east $m9_offset]
+}
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
@@ -379,7 +393,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # the slices' own M5 straps meet the M6 straps that cross them
-define_pdn_grid -name slices -macro -cells bsc_slice -voltage_domains CORE \
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE \
   -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
 add_pdn_connect -grid slices -layers {M5 M6}
 pdngen
@@ -436,9 +450,9 @@ set bump_lines {}
 foreach net {VDD VSS} first_row [list [expr {$bump_pitch / 2}] $bump_pitch] {
   set straps [m9_straps $net]
   set columns {}
-  set next [lindex $straps 0]
+  set next [expr {max([lindex $straps 0], $bump_west)}]
   foreach x $straps {
-    if {$x >= $next - 0.001} {
+    if {$x >= $next - 0.001 && $x <= $bump_east + 0.001} {
       lappend columns $x
       set next [expr {$x + $bump_pitch}]
     }
@@ -458,13 +472,13 @@ set handle [open $build_dir/bumps.toml w]
 puts $handle [join $bump_lines \n]
 close $handle
 
-# sign-off takes its sources from signoff/bsc_top.toml, which must hold these
-set handle [open signoff/bsc_top.toml]
+# sign-off takes its sources from the level's configuration, which must hold these
+set handle [open $signoff_config]
 set config [read $handle]
 close $handle
 foreach line $bump_lines {
   if {[string first $line $config] < 0} {
-    error "signoff/bsc_top.toml does not hold the bumps of this grid: copy $build_dir/bumps.toml into its \[power\] table"
+    error "$signoff_config does not hold the bumps of this grid: copy $build_dir/bumps.toml into its \[power\] table"
   }
 }
 

@@ -1,5 +1,7 @@
 set design bsc_top
 set design_json design.json
+set slice_master bsc_slice
+set signoff_config signoff/bsc_top.toml
 
 # folders
 set build_dir build/bsc_top
@@ -15,16 +17,16 @@ set sdc_flow constraints/bsc_top_flow.sdc
 if {[info exists ::env(TOP_SDC)]} {
   set sdc_flow $::env(TOP_SDC)
 }
-set slice_lef $slice_dir/bsc_slice.lef
+set slice_lef $slice_dir/$slice_master.lef
 # every repair, the ECO's included, closes the spine side of the slice ports
 # to the slice's budgets (flow/bsc_top/budget_view.py). The ECO's reports and
 # the views take the slice's own timing, as sign-off does.
-set slice_lib $slice_dir/bsc_slice_SS_budget.lib
+set slice_lib $slice_dir/${slice_master}_SS_budget.lib
 
 # synthesis
 set clock_period 1000
 set flavours {LVT RVT SLVT}
-set blackboxes {bsc_slice}
+set blackboxes [list $slice_master]
 set keep_units {
   bsc_reset_pipe bsc_lane_pipe bsc_control_decode bsc_symbol_table bsc_egress_merge
 }
@@ -57,6 +59,7 @@ set m9_pitch 20.0
 set m9_offset 9.072
 set bump_pitch 40.0
 set bump_pad 16.0
+set bump_centred 0
 
 # placement
 set place_density 0.55
@@ -87,8 +90,8 @@ set route_iterations 20
 # the slices' timing views join each corner
 rename read_corners read_cell_corners
 proc read_corners {flavours} {
-  global slice_dir slice_lib
+  global slice_dir slice_lib slice_master
   read_cell_corners $flavours
   read_liberty -corner slow $slice_lib
-  read_liberty -corner fast $slice_dir/bsc_slice_FF.lib
+  read_liberty -corner fast $slice_dir/${slice_master}_FF.lib
 }

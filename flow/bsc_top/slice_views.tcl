@@ -1,5 +1,5 @@
 source flow/platform.tcl
-source flow/bsc_top/setup.tcl
+source [expr {[info exists ::env(TOP_SETUP)] ? $::env(TOP_SETUP) : "flow/bsc_top/setup.tcl"}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # one corner a session, or every view gets the slow corner's clock-to-output
@@ -56,7 +56,7 @@ foreach pin [all_registers -clock_pins] {
   }
   lappend arrivals [get_property $pin arrival_max_rise]
 }
-set handle [open $slice_dir/bsc_slice_$corner.clock w]
+set handle [open $slice_dir/${slice_master}_$corner.clock w]
 puts $handle [format "%.3f %d" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
 close $handle
-write_timing_model -library_name bsc_slice_$corner -cell_name bsc_slice $slice_dir/bsc_slice_$corner.lib
+write_timing_model -library_name ${slice_master}_$corner -cell_name $slice_master $slice_dir/${slice_master}_$corner.lib

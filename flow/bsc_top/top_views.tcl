@@ -1,5 +1,5 @@
 source flow/platform.tcl
-source flow/bsc_top/setup.tcl
+source [expr {[info exists ::env(TOP_SETUP)] ? $::env(TOP_SETUP) : "flow/bsc_top/setup.tcl"}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 set views_dir $build_dir
@@ -12,14 +12,14 @@ read_db $build_dir/6_final.odb
 
 # a session writes either one corner's timing model or one mode's constraints
 if {[info exists ::env(MODE)]} {
-  set slice_lib $slice_dir/bsc_slice_SS.lib
+  set slice_lib $slice_dir/${slice_master}_SS.lib
   read_corners $flavours
 } else {
   set corner $::env(CORNER)
   foreach file [concat [cell_libraries $corner $flavours] [macro_libraries]] {
     read_liberty $file
   }
-  read_liberty $slice_dir/bsc_slice_$corner.lib
+  read_liberty $slice_dir/${slice_master}_$corner.lib
 }
 
 # the final stage's extraction; the kit has one set of rules for every corner
@@ -55,7 +55,7 @@ if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
   set clock_tree_built 1
   read_sdc constraints/bsc_top_$mode.sdc
-  write_sdc -no_timestamp $views_dir/bsc_top_$mode.sdc
+  write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
   exit
 }
 
@@ -66,6 +66,6 @@ create_clock -name clk -period $clock_period [get_ports clk]
 set_propagated_clock [all_clocks]
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/bsc_top.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }
-write_timing_model -library_name bsc_top_$corner -cell_name bsc_top $views_dir/bsc_top_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib

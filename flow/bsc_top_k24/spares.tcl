@@ -1,0 +1,1 @@
+source flow/bsc_top/spares.tcl
