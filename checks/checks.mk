@@ -3,28 +3,38 @@ CHECK_THREADS ?= 4
 CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 CHECK_STA = sta -no_init -exit -threads $(CHECK_THREADS)
 
+# level names, given to the scripts only where they differ from release 1.1's
+# names and configurations, which the scripts take by default
+CHECK_SLICE_NAME ?= bsc_slice
+CHECK_TOP_NAME ?= bsc_top
+check_renamed = $(filter-out bsc_slice bsc_top,$(CHECK_SLICE_NAME) $(CHECK_TOP_NAME))
+check_flat_names = $(if $(check_renamed),FLAT_SLICE=$(CHECK_SLICE_NAME) FLAT_TOP=$(CHECK_TOP_NAME) )
+check_figures_level = $(if $(check_renamed),FIGURES_LEVEL=$(1) )
+check_ir_configs = $(if $(check_renamed),--config signoff/$(CHECK_TOP_NAME).toml --limits signoff/$(CHECK_TOP_NAME).limits.toml \
+  --slice-limits signoff/$(CHECK_SLICE_NAME).limits.toml )
+
 # databases, to be given the final ones at sign-off
-CHECK_SLICE_DB ?= build/bsc_slice/3_place.odb
-CHECK_SLICE_START_DB ?= build/bsc_slice/2_floorplan.odb
-CHECK_TOP_DB ?= build/bsc_top/3_place.odb
+CHECK_SLICE_DB ?= build/$(CHECK_SLICE_NAME)/3_place.odb
+CHECK_SLICE_START_DB ?= build/$(CHECK_SLICE_NAME)/2_floorplan.odb
+CHECK_TOP_DB ?= build/$(CHECK_TOP_NAME)/3_place.odb
 
 # netlists for the reset simulation
-CHECK_SLICE_SYNTH ?= build/bsc_slice/1_synth.v
-CHECK_TOP_SYNTH ?= build/bsc_top/1_synth.v
+CHECK_SLICE_SYNTH ?= build/$(CHECK_SLICE_NAME)/1_synth.v
+CHECK_TOP_SYNTH ?= build/$(CHECK_TOP_NAME)/1_synth.v
 
 # flat timing reads sign-off's final netlists and extracted parasitics, or with
 # CHECK_PARASITICS=estimated the placement estimate of the databases above
 CHECK_PARASITICS ?= extracted
-CHECK_SLICE_SIGNOFF ?= build/signoff/bsc_slice
-CHECK_TOP_SIGNOFF ?= build/signoff/bsc_top
+CHECK_SLICE_SIGNOFF ?= build/signoff/$(CHECK_SLICE_NAME)
+CHECK_TOP_SIGNOFF ?= build/signoff/$(CHECK_TOP_NAME)
 ifeq ($(CHECK_PARASITICS),estimated)
 check_flat_inputs = check-estimate
-check_flat = FLAT_ESTIMATED=1 \
-  FLAT_TOP_NETLIST=$(CHECK_OUT)/estimate/bsc_top/netlist.v FLAT_SLICE_NETLIST=$(CHECK_OUT)/estimate/bsc_slice/netlist.v \
-  FLAT_TOP_SPEF=$(CHECK_OUT)/estimate/bsc_top/estimate.spef FLAT_SLICE_SPEF=$(CHECK_OUT)/estimate/bsc_slice/estimate.spef
+check_flat = $(check_flat_names)FLAT_ESTIMATED=1 \
+  FLAT_TOP_NETLIST=$(CHECK_OUT)/estimate/$(CHECK_TOP_NAME)/netlist.v FLAT_SLICE_NETLIST=$(CHECK_OUT)/estimate/$(CHECK_SLICE_NAME)/netlist.v \
+  FLAT_TOP_SPEF=$(CHECK_OUT)/estimate/$(CHECK_TOP_NAME)/estimate.spef FLAT_SLICE_SPEF=$(CHECK_OUT)/estimate/$(CHECK_SLICE_NAME)/estimate.spef
 else
 check_flat_inputs =
-check_flat = FLAT_TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v FLAT_SLICE_NETLIST=$(CHECK_SLICE_SIGNOFF)/layout/final.v \
+check_flat = $(check_flat_names)FLAT_TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v FLAT_SLICE_NETLIST=$(CHECK_SLICE_SIGNOFF)/layout/final.v \
   FLAT_TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_SLICE_SPEF=$(CHECK_SLICE_SIGNOFF)/parasitics/$$corner.spef
 endif
 
@@ -61,37 +71,37 @@ scan-shift: scan-shift-slice scan-shift-top
 
 scan-shift-slice:
 	@mkdir -p $(CHECK_OUT)/scan_slice
-	CHECK_DB=$(CHECK_SLICE_DB) CHECK_NETLIST=$(CHECK_OUT)/scan_slice/bsc_slice.v $(CHECK_OPENROAD) checks/write_netlist.tcl > $(CHECK_OUT)/scan_slice/netlist.log
-	python3 -B checks/scan_shift.py --top bsc_slice --netlist $(CHECK_OUT)/scan_slice/bsc_slice.v \
+	CHECK_DB=$(CHECK_SLICE_DB) CHECK_NETLIST=$(CHECK_OUT)/scan_slice/$(CHECK_SLICE_NAME).v $(CHECK_OPENROAD) checks/write_netlist.tcl > $(CHECK_OUT)/scan_slice/netlist.log
+	python3 -B checks/scan_shift.py --top $(CHECK_SLICE_NAME) --netlist $(CHECK_OUT)/scan_slice/$(CHECK_SLICE_NAME).v \
 	  --out $(CHECK_OUT)/scan_slice --threads $(CHECK_THREADS)
 
 # the top with its eight slices takes about ten minutes in Verilator
 scan-shift-top:
 	@mkdir -p $(CHECK_OUT)/scan_top
-	CHECK_DB=$(CHECK_SLICE_DB) CHECK_NETLIST=$(CHECK_OUT)/scan_top/bsc_slice.v $(CHECK_OPENROAD) checks/write_netlist.tcl > $(CHECK_OUT)/scan_top/netlist.log
-	CHECK_DB=$(CHECK_TOP_DB) CHECK_NETLIST=$(CHECK_OUT)/scan_top/bsc_top.v $(CHECK_OPENROAD) checks/write_netlist.tcl >> $(CHECK_OUT)/scan_top/netlist.log
-	python3 -B checks/scan_shift.py --top bsc_top --netlist $(CHECK_OUT)/scan_top/bsc_top.v \
-	  --netlist $(CHECK_OUT)/scan_top/bsc_slice.v --out $(CHECK_OUT)/scan_top --threads $(CHECK_THREADS)
+	CHECK_DB=$(CHECK_SLICE_DB) CHECK_NETLIST=$(CHECK_OUT)/scan_top/$(CHECK_SLICE_NAME).v $(CHECK_OPENROAD) checks/write_netlist.tcl > $(CHECK_OUT)/scan_top/netlist.log
+	CHECK_DB=$(CHECK_TOP_DB) CHECK_NETLIST=$(CHECK_OUT)/scan_top/$(CHECK_TOP_NAME).v $(CHECK_OPENROAD) checks/write_netlist.tcl >> $(CHECK_OUT)/scan_top/netlist.log
+	python3 -B checks/scan_shift.py --top $(CHECK_TOP_NAME) --netlist $(CHECK_OUT)/scan_top/$(CHECK_TOP_NAME).v \
+	  --netlist $(CHECK_OUT)/scan_top/$(CHECK_SLICE_NAME).v --out $(CHECK_OUT)/scan_top --threads $(CHECK_THREADS)
 
 xprop: xprop-rtl xprop-netlist
 
 xprop-rtl:
-	python3 -B checks/xprop.py --level bsc_slice --out $(CHECK_OUT)/xprop_slice_rtl
-	python3 -B checks/xprop.py --level bsc_top --out $(CHECK_OUT)/xprop_top_rtl
+	python3 -B checks/xprop.py --level $(CHECK_SLICE_NAME) --out $(CHECK_OUT)/xprop_slice_rtl
+	python3 -B checks/xprop.py --level $(CHECK_TOP_NAME) --out $(CHECK_OUT)/xprop_top_rtl
 
 # the top's netlist takes about five minutes in Icarus
 xprop-netlist:
-	python3 -B checks/xprop.py --level bsc_slice --netlist $(CHECK_SLICE_SYNTH) --out $(CHECK_OUT)/xprop_slice_netlist
-	python3 -B checks/xprop.py --level bsc_top --netlist $(CHECK_TOP_SYNTH) --netlist $(CHECK_SLICE_SYNTH) \
+	python3 -B checks/xprop.py --level $(CHECK_SLICE_NAME) --netlist $(CHECK_SLICE_SYNTH) --out $(CHECK_OUT)/xprop_slice_netlist
+	python3 -B checks/xprop.py --level $(CHECK_TOP_NAME) --netlist $(CHECK_TOP_SYNTH) --netlist $(CHECK_SLICE_SYNTH) \
 	  --out $(CHECK_OUT)/xprop_top_netlist
 
 figures: figures-slice figures-top
 
 figures-slice:
-	FIGURES_DB=$(CHECK_SLICE_DB) FIGURES_START_DB=$(CHECK_SLICE_START_DB) $(CHECK_OPENROAD) checks/figures.tcl
+	$(call check_figures_level,$(CHECK_SLICE_NAME))FIGURES_DB=$(CHECK_SLICE_DB) FIGURES_START_DB=$(CHECK_SLICE_START_DB) $(CHECK_OPENROAD) checks/figures.tcl
 
 figures-top:
-	FIGURES_DB=$(CHECK_TOP_DB) FIGURES_SLICE_DB=$(CHECK_SLICE_DB) $(CHECK_OPENROAD) checks/figures.tcl
+	$(call check_figures_level,$(CHECK_TOP_NAME))FIGURES_DB=$(CHECK_TOP_DB) FIGURES_SLICE_DB=$(CHECK_SLICE_DB) $(CHECK_OPENROAD) checks/figures.tcl
 
 # the slice's port budgets as its sign-off read them, in each mode and corner
 CHECK_SLICE_BUDGETS ?= $(CHECK_SLICE_SIGNOFF)/timing/$$mode/$$corner/effective.sdc
@@ -135,36 +145,36 @@ spine-paths: $(check_flat_inputs)
 
 # the top's static drop with each slice's current spread over its M5 straps,
 # which the command feeds at a single node (signoff/pending, bsc_top:ir)
-CHECK_TOP_DEF ?= build/bsc_top/6_final.def
-CHECK_SLICE_LEF ?= build/bsc_slice/bsc_slice.lef
+CHECK_TOP_DEF ?= build/$(CHECK_TOP_NAME)/6_final.def
+CHECK_SLICE_LEF ?= build/$(CHECK_SLICE_NAME)/$(CHECK_SLICE_NAME).lef
 check_kit_lef = $(FLOW_HOME)/platforms/asap7/lef
 check_ir_lefs = $(check_kit_lef)/asap7_tech_1x_201209.lef \
   $(foreach tag,L R SL,$(check_kit_lef)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(CHECK_SLICE_LEF)
 
 top-ir:
 	OPENBLAS_NUM_THREADS=1 python3 -B checks/top_ir.py --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(check_ir_lefs)) \
-	  --top-signoff $(CHECK_TOP_SIGNOFF) --slice-signoff $(CHECK_SLICE_SIGNOFF)
+	  $(check_ir_configs)--top-signoff $(CHECK_TOP_SIGNOFF) --slice-signoff $(CHECK_SLICE_SIGNOFF)
 
 # every merged n-well holds a tap, in each level's final GDS; this stands in
 # for the command's wells item at the top (signoff/pending, bsc_top:lvs)
-CHECK_SLICE_GDS ?= build/bsc_slice/6_final.gds
+CHECK_SLICE_GDS ?= build/$(CHECK_SLICE_NAME)/6_final.gds
 CHECK_TOP_GDS ?= $(or $(top_out),build/bsc_top)/6_final.gds
 
 wells:
 	@status=0; \
-	$(PYTHON_EXE) checks/wells.py $(CHECK_SLICE_GDS) --top bsc_slice --block bsc_slice || status=1; \
-	$(PYTHON_EXE) checks/wells.py $(CHECK_TOP_GDS) --top bsc_top --block bsc_slice || status=1; \
+	$(PYTHON_EXE) checks/wells.py $(CHECK_SLICE_GDS) --top $(CHECK_SLICE_NAME) --block $(CHECK_SLICE_NAME) || status=1; \
+	$(PYTHON_EXE) checks/wells.py $(CHECK_TOP_GDS) --top $(CHECK_TOP_NAME) --block $(CHECK_SLICE_NAME) || status=1; \
 	exit $$status
 
 check-estimate:
-	@mkdir -p $(CHECK_OUT)/estimate/bsc_slice $(CHECK_OUT)/estimate/bsc_top
-	CHECK_DB=$(CHECK_SLICE_DB) CHECK_CLOCK_LAYERS=M5 CHECK_SPEF=$(CHECK_OUT)/estimate/bsc_slice/estimate.spef \
-	  CHECK_NETLIST=$(CHECK_OUT)/estimate/bsc_slice/netlist.v $(CHECK_OPENROAD) checks/estimate_parasitics.tcl \
-	  > $(CHECK_OUT)/estimate/bsc_slice/estimate.log
-	CHECK_DB=$(CHECK_TOP_DB) CHECK_VIEWS="$(wildcard build/bsc_slice/bsc_slice_SS.lib)" CHECK_CLOCK_LAYERS="M6 M7" \
-	  CHECK_SPEF=$(CHECK_OUT)/estimate/bsc_top/estimate.spef \
-	  CHECK_NETLIST=$(CHECK_OUT)/estimate/bsc_top/netlist.v $(CHECK_OPENROAD) checks/estimate_parasitics.tcl \
-	  > $(CHECK_OUT)/estimate/bsc_top/estimate.log
+	@mkdir -p $(CHECK_OUT)/estimate/$(CHECK_SLICE_NAME) $(CHECK_OUT)/estimate/$(CHECK_TOP_NAME)
+	CHECK_DB=$(CHECK_SLICE_DB) CHECK_CLOCK_LAYERS=M5 CHECK_SPEF=$(CHECK_OUT)/estimate/$(CHECK_SLICE_NAME)/estimate.spef \
+	  CHECK_NETLIST=$(CHECK_OUT)/estimate/$(CHECK_SLICE_NAME)/netlist.v $(CHECK_OPENROAD) checks/estimate_parasitics.tcl \
+	  > $(CHECK_OUT)/estimate/$(CHECK_SLICE_NAME)/estimate.log
+	CHECK_DB=$(CHECK_TOP_DB) CHECK_VIEWS="$(wildcard build/$(CHECK_SLICE_NAME)/$(CHECK_SLICE_NAME)_SS.lib)" CHECK_CLOCK_LAYERS="M6 M7" \
+	  CHECK_SPEF=$(CHECK_OUT)/estimate/$(CHECK_TOP_NAME)/estimate.spef \
+	  CHECK_NETLIST=$(CHECK_OUT)/estimate/$(CHECK_TOP_NAME)/netlist.v $(CHECK_OPENROAD) checks/estimate_parasitics.tcl \
+	  > $(CHECK_OUT)/estimate/$(CHECK_TOP_NAME)/estimate.log
 
 # spare groups of each level, listed with their cells and positions in
 # build/checks/spares/; spares-bad breaks a group four ways in memory, and
@@ -175,9 +185,9 @@ CHECK_TOP_SPARES_USED ?=
 
 spares:
 	@mkdir -p $(CHECK_OUT)/spares
-	@status=0; for level in bsc_slice bsc_top; do \
-	  db=$$( [ $$level = bsc_slice ] && echo $(CHECK_SLICE_DB) || echo $(CHECK_TOP_DB) ); \
-	  used=$$( [ $$level = bsc_top ] && echo "$(CHECK_TOP_SPARES_USED)" ); \
+	@status=0; for level in $(CHECK_SLICE_NAME) $(CHECK_TOP_NAME); do \
+	  db=$$( [ $$level = $(CHECK_SLICE_NAME) ] && echo $(CHECK_SLICE_DB) || echo $(CHECK_TOP_DB) ); \
+	  used=$$( [ $$level = $(CHECK_TOP_NAME) ] && echo "$(CHECK_TOP_SPARES_USED)" ); \
 	  SPARES_USED=$$used SPARES_LEVEL=$$level SPARES_DB=$$db $(CHECK_OPENROAD) checks/spares.tcl > $(CHECK_OUT)/spares/$$level.txt 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL|spares) ' $(CHECK_OUT)/spares/$$level.txt || { echo "FAIL  no result for $$level"; status=1; }; \
 	done; exit $$status
@@ -185,7 +195,7 @@ spares:
 spares-bad:
 	@mkdir -p $(CHECK_OUT)/spares
 	@status=0; for fault in drop untie supply load; do \
-	  if SPARES_BREAK=$$fault SPARES_LEVEL=bsc_slice SPARES_DB=$(CHECK_SLICE_DB) $(CHECK_OPENROAD) checks/spares.tcl \
+	  if SPARES_BREAK=$$fault SPARES_LEVEL=$(CHECK_SLICE_NAME) SPARES_DB=$(CHECK_SLICE_DB) $(CHECK_OPENROAD) checks/spares.tcl \
 	      > $(CHECK_OUT)/spares/bad_$$fault.txt 2>&1; then \
 	    echo "FAIL  spare check passes with fault $$fault"; status=1; \
 	  elif grep -q '^FAIL' $(CHECK_OUT)/spares/bad_$$fault.txt; then \
@@ -209,7 +219,7 @@ spares-used-bad:
 	  else \
 	    run="SPARES_USED=$(CHECK_OUT)/spares/used_short.tsv"; \
 	  fi; \
-	  if env $$run SPARES_LEVEL=bsc_top SPARES_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) checks/spares.tcl \
+	  if env $$run SPARES_LEVEL=$(CHECK_TOP_NAME) SPARES_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) checks/spares.tcl \
 	      > $(CHECK_OUT)/spares/used_bad_$$fault.txt 2>&1; then \
 	    echo "FAIL  spare check passes with fault $$fault"; status=1; \
 	  elif grep -q '^FAIL' $(CHECK_OUT)/spares/used_bad_$$fault.txt; then \
@@ -223,12 +233,12 @@ spares-used-bad:
 # its database, with empty modules for fill and tap cells
 xprop-top-layout:
 	@mkdir -p $(CHECK_OUT)/xprop_top_layout
-	CHECK_DB=$(CHECK_TOP_DB) CHECK_NETLIST=$(CHECK_OUT)/xprop_top_layout/bsc_top.v $(CHECK_OPENROAD) checks/write_netlist.tcl \
+	CHECK_DB=$(CHECK_TOP_DB) CHECK_NETLIST=$(CHECK_OUT)/xprop_top_layout/$(CHECK_TOP_NAME).v $(CHECK_OPENROAD) checks/write_netlist.tcl \
 	  > $(CHECK_OUT)/xprop_top_layout/netlist.log
-	grep -ohE '^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]*' $(CHECK_OUT)/xprop_top_layout/bsc_top.v | sort -u \
+	grep -ohE '^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]*' $(CHECK_OUT)/xprop_top_layout/$(CHECK_TOP_NAME).v | sort -u \
 	  | awk '{ print "module " $$1 "; endmodule" }' > $(CHECK_OUT)/xprop_top_layout/physical.v
-	python3 -B checks/xprop.py --level bsc_top --netlist $(CHECK_OUT)/xprop_top_layout/physical.v \
-	  --netlist $(CHECK_OUT)/xprop_top_layout/bsc_top.v --netlist $(CHECK_SLICE_SYNTH) --out $(CHECK_OUT)/xprop_top_layout
+	python3 -B checks/xprop.py --level $(CHECK_TOP_NAME) --netlist $(CHECK_OUT)/xprop_top_layout/physical.v \
+	  --netlist $(CHECK_OUT)/xprop_top_layout/$(CHECK_TOP_NAME).v --netlist $(CHECK_SLICE_SYNTH) --out $(CHECK_OUT)/xprop_top_layout
 
 # release 1.2: every check that reads the top, on the patched top, in a
 # folder of its own; its spares count those of the connection table as used

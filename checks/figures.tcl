@@ -6,6 +6,7 @@ proc setting {name default} {
 }
 
 set database [setting FIGURES_DB ""]
+set expected_level [setting FIGURES_LEVEL ""]
 set start_database [setting FIGURES_START_DB ""]
 set slice_database [setting FIGURES_SLICE_DB ""]
 set slice_copies [setting FIGURES_SLICE_COPIES 8]
@@ -81,11 +82,35 @@ proc percent {part whole} {
 set block [open_block $database]
 set level [$block getName]
 puts "database $database ($level)"
+if {$expected_level ne "" && $level ne $expected_level} {
+  puts "FAIL  $database holds $level, not $expected_level"
+  exit 1
+}
+
+# the flat figures count the slice database once for every copy, so the
+# copies must be instances of its own block
+if {$slice_database ne ""} {
+  set slice_block [open_block $slice_database]
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq [$slice_block getName]} {
+      incr copies
+    }
+  }
+  if {$copies != $slice_copies} {
+    puts "FAIL  $level holds $copies instances of [$slice_block getName] from $slice_database, not $slice_copies"
+    exit 1
+  }
+}
 
 # utilization at the start of placement, taps and scan flops included, over
 # the core less the macros and their keep-outs (pin channels and halos)
 if {$start_database ne ""} {
   set start [open_block $start_database]
+  if {[$start getName] ne $level} {
+    puts "FAIL  $start_database holds [$start getName], not $level"
+    exit 1
+  }
   set dbu [expr {double([$start getDbUnitsPerMicron])}]
   set core [$start getCoreArea]
   set cell_area 0.0
@@ -151,7 +176,7 @@ if {$slice_database eq ""} {
 
 # flat figures: the top and every copy of the slice
 if {$slice_database ne ""} {
-  set slice [census [open_block $slice_database]]
+  set slice [census $slice_block]
   set total_cells [expr {[dict get $own cells] + $slice_copies * [dict get $slice cells]}]
   set total_slvt [expr {[dict get $own slvt] + $slice_copies * [dict get $slice slvt]}]
   set total_area [expr {[dict get $own area] + $slice_copies * [dict get $slice area]}]

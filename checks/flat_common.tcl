@@ -32,12 +32,14 @@ set slice_netlist [setting FLAT_SLICE_NETLIST build/signoff/bsc_slice/layout/fin
 set top_spef [setting FLAT_TOP_SPEF build/signoff/bsc_top/parasitics/$corner.spef]
 set slice_spef [setting FLAT_SLICE_SPEF build/signoff/bsc_slice/parasitics/$corner.spef]
 set slices [setting FLAT_SLICES {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7}]
+set top_name [setting FLAT_TOP bsc_top]
+set slice_name [setting FLAT_SLICE bsc_slice]
 set estimated [setting FLAT_ESTIMATED 0]
 
 # both levels' netlists linked at the top, the slices as hierarchy, and each
 # level's parasitics, the slice's once for every copy
 proc read_flat_design {} {
-  global corner top_netlist slice_netlist top_spef slice_spef slices estimated
+  global corner top_netlist slice_netlist top_spef slice_spef slices estimated top_name slice_name
   foreach file [list $top_netlist $slice_netlist $top_spef $slice_spef] {
     if {![file exists $file]} {
       puts "FAIL  missing $file"
@@ -52,10 +54,23 @@ proc read_flat_design {} {
   }
   read_verilog $top_netlist
   read_verilog $slice_netlist
-  link_design bsc_top
+  if {[catch {link_design $top_name} error]} {
+    puts "FAIL  cannot link $top_name from $top_netlist: $error"
+    exit 1
+  }
   if {[llength [get_cells -quiet $slices]] != [llength $slices]} {
     puts "FAIL  slice instances [join $slices] not all found"
     exit 1
+  }
+
+  # a copy of another slice, or one that the slice netlist leaves a black
+  # box, would be timed without its own cells
+  foreach inst $slices {
+    set master [get_property [get_cells $inst] ref_name]
+    if {$master ne $slice_name || [llength [get_cells -quiet $inst/*]] == 0} {
+      puts "FAIL  $inst is $master with [llength [get_cells -quiet $inst/*]] cells, not $slice_name from $slice_netlist"
+      exit 1
+    }
   }
   read_spef $top_spef
   foreach inst $slices {

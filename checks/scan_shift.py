@@ -21,6 +21,9 @@ arguments = parser.parse_args()
 model_files = models.write(os.path.join(arguments.out, "models"))
 directions = models.pin_directions(model_files)
 modules = netlist.read(arguments.netlist)
+if arguments.top not in modules:
+    print(f"FAIL  no module {arguments.top} in {' '.join(arguments.netlist)}")
+    sys.exit(1)
 top = modules[arguments.top]
 for module in modules.values():
     directions.setdefault(module.name, module.ports)

@@ -12,6 +12,10 @@ proc judge {ok text} {
 set level $::env(SPARES_LEVEL)
 read_db $::env(SPARES_DB)
 set block [ord::get_db_block]
+if {[$block getName] ne $level} {
+  puts "FAIL  $::env(SPARES_DB) holds [$block getName], not $level"
+  exit 1
+}
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set prefix spare_
 set target 20.0

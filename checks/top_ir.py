@@ -375,6 +375,24 @@ def analyse(net, wires, vias, sources):
     by_slice = [max(drop[n] for n, name in owner.items() if name == instance) for instance in slice_instances]
     print(f"{net}: worst landing of each slice {min(by_slice) / volts * 100:.2f}% to "
           f"{max(by_slice) / volts * 100:.2f}%, {len(owner) // len(slice_instances)} landings a slice")
+
+    # each slice by its place on the die, since a wider die moves the east
+    # edge away from the bumps; row 0 is the north row
+    slice_rows = sorted({components[instance][2] for instance in slice_instances}, reverse=True)
+    sides = defaultdict(list)
+    for instance in slice_instances:
+        master, x, y, _ = components[instance]
+        side = "east" if 2 * x + sizes[master][0] > die[0] + die[2] else "west"
+        node = max((n for n, name in owner.items() if name == instance), key=lambda n: drop[n])
+        layer, px, py = points[node]
+        row = slice_rows.index(y)
+        print(f"{net}: {instance} {side} row {row} worst {drop[node] / volts * 100:.2f}% on {layer} "
+              f"at ({px / units:.3f}, {py / units:.3f}) um")
+        sides[side].append((drop[node], instance, row))
+    if sorted(sides) != ["east", "west"]:
+        raise CheckError(f"{net}: slices on the {' and '.join(sides)} side only")
+    print(f"{net}: " + ", ".join(f"{side} slices worst {value / volts * 100:.2f}% at {instance} (row {row})"
+                                 for side in ("east", "west") for value, instance, row in [max(sides[side])]))
     return worst
 
 
@@ -392,6 +410,12 @@ try:
 
     def_text = read(arguments.def_file)
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", def_text, re.M).group(1))
+    match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", def_text, re.M)
+    if not match:
+        raise CheckError(f"{arguments.def_file} has no rectangular DIEAREA")
+    die = [int(value) for value in match.groups()]
+    match = re.search(r"^DESIGN (\S+) ;", def_text, re.M)
+    design = match.group(1) if match else None
     classes, sizes, block_pins = read_lefs()
     via_table = read_vias(def_text)
     special = read_special_nets(def_text)
@@ -410,6 +434,20 @@ try:
         raise CheckError(f"the slice's report.json: {error}")
     slice_mw = figure(slice_report.get("figures"), "power_mw", "the slice's report.json")
     slice_drop = figure(slice_report.get("figures"), "ir_drop_pct", "the slice's report.json")
+
+    # the DEF, the configuration and both sign-off runs must be of one design
+    config = read(arguments.config)
+    try:
+        config_top = json.loads(read(config.get("design", "-"))).get("top")
+    except json.JSONDecodeError as error:
+        raise CheckError(f"the design file of {arguments.config}: {error}")
+    try:
+        top_report = json.loads(read(os.path.join(arguments.top_signoff, "report.json")))
+    except json.JSONDecodeError as error:
+        raise CheckError(f"the top's report.json: {error}")
+    if not design or design != config_top or design != top_report.get("top"):
+        raise CheckError(f"{arguments.def_file} holds {design}, {arguments.config} describes {config_top} "
+                         f"and {arguments.top_signoff} signed off {top_report.get('top')}")
     slice_amps = slice_mw / 1000 / volts
     top_limit = figure(read(arguments.limits).get("limits"), "ir_drop_pct", arguments.limits)
     total_limit = top_limit + figure(read(arguments.slice_limits).get("limits"), "ir_drop_pct", arguments.slice_limits)
@@ -428,6 +466,10 @@ try:
     slice_instances = [row[0] for row in rows[1:] if components[row[0]][0] in blocks]
     if not slice_instances:
         raise CheckError("no slice among the instances")
+    masters = sorted({components[instance][0] for instance in slice_instances})
+    if masters != [slice_report.get("top")]:
+        raise CheckError(f"the slices are {' '.join(masters)}, and {arguments.slice_signoff} "
+                         f"signed off {slice_report.get('top')}")
     loads = {}
     for row in rows[1:]:
         master, x, y, _ = components[row[0]]

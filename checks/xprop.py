@@ -25,6 +25,10 @@ levels = {
     },
 }
 
+# the K = 24 derivative keeps its release's resets and ports
+levels["bsc_slice_k24"] = dict(levels["bsc_slice"], design="designs/bsc_slice_k24.json")
+levels["bsc_top_k24"] = dict(levels["bsc_top"], design="designs/bsc_top_k24.json")
+
 parser = argparse.ArgumentParser(description="four-state reset simulation from an all-X start")
 parser.add_argument("--level", required=True, choices=sorted(levels))
 parser.add_argument("--netlist", action="append", default=[], help="netlists to simulate instead of the RTL")
@@ -36,7 +40,14 @@ arguments = parser.parse_args()
 level = levels[arguments.level]
 with open(level["design"]) as handle:
     design = json.load(handle)
+if design["top"] != arguments.level:
+    print(f"FAIL  {level['design']} describes {design['top']}, not {arguments.level}")
+    sys.exit(1)
 rtl = arguments.rtl or design["files"]
+missing = [path for path in rtl + arguments.netlist if not os.path.isfile(path)]
+if missing:
+    print(f"FAIL  missing {' '.join(missing)}")
+    sys.exit(1)
 with open(rtl[-1]) as handle:
     header = handle.read().split(");")[0]
 ports = re.findall(r"\b(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)", header)
