@@ -12,7 +12,8 @@ export BLOCK OUT THREADS SYNTH_FILES SYNTH_PARAMS
 
 rtl_files = $(if $(SYNTH_FILES),$(SYNTH_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(BLOCK).json"))["files"]))'))
 flow_common = flow/platform.tcl flow/$(BLOCK)/setup.tcl
-sdc_files = $(wildcard constraints/$(BLOCK)_*.sdc)
+# the derivative slice takes release 1.1's slice constraints
+sdc_files = $(wildcard constraints/$(patsubst %_k24,%,$(BLOCK))_*.sdc)
 
 synth_inputs = $(rtl_files) flow/synth.tcl $(flow_common)
 floorplan_inputs = $(OUT)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \

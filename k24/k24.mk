@@ -37,6 +37,9 @@ k24-source: eco-source
 	$(call stage,$(k24_out)/source.sha256sums,$(eco_out)/source.sha256sums tb/bsc_slice_tb.sv $(k24_patches) k24/k24.mk,$(k24_out)/source.log,$(k24_source_command))
 	@grep -c 'tests/cases/.*\.hex' $(k24_out)/source.sha256sums | sed 's/^/case files: /'
 
+# the derivative slice's setup and stage files source release 1.1's
+flow_common += $(if $(filter bsc_slice_k24,$(BLOCK)),flow/bsc_slice/setup.tcl flow/bsc_slice/floorplan.tcl flow/bsc_slice/spares.tcl flow/bsc_slice/clock.tcl)
+
 -include $(filter-out k24/k24.mk,$(sort $(wildcard k24/*.mk)))
 
 # the list's loop and the candidates' key paths at SS, at the floorplan with
