@@ -89,11 +89,25 @@ check-floorplan: place
 early: place
 	signoff run signoff/$(BLOCK).toml --early $(OUT)/3_place.odb
 
+# release 1.x's checks and the derivative's side by side, at THREADS and
+# K24_CI_THREADS threads, on one copy of release 1.2's sources
+K24_CI_THREADS ?= 6
+.PHONY: ci-release ci-k24
+ci:
+	@mkdir -p build/ci
+	@$(MAKE) eco-source
+	@status=0; \
+	$(MAKE) ci-k24 K24_THREADS=$(K24_CI_THREADS) > build/ci/k24.log 2>&1 & k24=$$!; \
+	$(MAKE) ci-release || status=1; \
+	wait $$k24 || status=1; \
+	cat build/ci/k24.log; \
+	exit $$status
+
 # model tests, the vectors against their generator, the function checks of both levels, the slice flow through
 # placement and its early sign-off, the top's early sign-off on its netlist,
 # the floorplan check, and the function checks of release 1.2's change; the
 # first failure stops it
-ci:
+ci-release:
 	python3 -m unittest discover -s model
 	python3 tests/gen_cases.py --check
 	signoff run signoff/bsc_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/slice-function
@@ -105,36 +119,80 @@ ci:
 	$(OPENROAD) -exit -no_init tests/check_floorplan.tcl
 	$(MAKE) ci-eco
 
+# the derivative's function checks, its slice through placement with the
+# early sign-off and the floorplan check
+ci-k24:
+	$(MAKE) ci-k24-function
+	$(MAKE) place BLOCK=bsc_slice_k24 THREADS=$(K24_THREADS)
+	signoff run signoff/bsc_slice_k24.toml -j $(K24_THREADS) --early build/bsc_slice_k24/3_place.odb --out build/ci/k24-slice-early
+	BLOCK=bsc_slice_k24 $(OPENROAD) -exit -no_init tests/check_floorplan.tcl
+
 test: ci
 
-# every level from the RTL to GDS, the command on each, then the project's own
-# checks. the slice's sign-off and the patched RTL's synthesis run beside the
-# top's build, the release 1.2 patch and the checks that read nothing of the
-# command's beside the top's sign-off, and the patched top's sign-off beside
-# the checks of the frozen top.
+# every level of both lines from the RTL to GDS, the command on each, then the
+# project's own checks. release 1.x (slice, frozen top, patched top) and the
+# derivative run side by side, each within its own thread budget: the jobs
+# that a line runs at once never ask for more threads than its budget. both
+# read release 1.2's copy, which is written once before they start.
+.PHONY: signoff signoff-release signoff-k24
+signoff:
+	@mkdir -p build/logs
+	@$(MAKE) eco-source
+	@status=0; \
+	$(MAKE) signoff-release > build/logs/signoff_release.log 2>&1 & release=$$!; \
+	$(MAKE) signoff-k24 > build/logs/signoff_k24.log 2>&1 & k24=$$!; \
+	wait $$release || status=1; \
+	wait $$k24 || status=1; \
+	grep -h -E '^(SIGNOFF|checks (passed|failed)|make.*Error)' build/logs/signoff_release.log build/logs/signoff_k24.log; \
+	echo "logs: build/logs/signoff_release.log, build/logs/signoff_k24.log"; \
+	exit $$status
+
+# release 1.x within RELEASE_THREADS. its layouts take the thread counts that
+# its recorded rows were made at. the two slice-level and top-level runs of
+# the command share the budget, as do the patched top's run and the checks.
+RELEASE_THREADS ?= 8
+release_layout = THREADS=8 TOP_THREADS=8
+release_split = $(shell echo $$(( $(RELEASE_THREADS) / 2 )))
 final_dbs = CHECK_SLICE_DB=build/bsc_slice/6_final.odb CHECK_TOP_DB=build/bsc_top/6_final.odb
-signoff: gds
+signoff-release:
 	@mkdir -p build/logs
 	@status=0; \
-	signoff run signoff/bsc_slice.toml -j $(THREADS) > build/logs/signoff_bsc_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) eco-synth > build/logs/eco_synth.log 2>&1 & eco_synth=$$!; \
-	$(MAKE) top-gds || status=2; \
+	$(MAKE) gds $(release_layout) || exit 1; \
+	$(MAKE) eco-synth > build/logs/eco_synth.log 2>&1 || { cat build/logs/eco_synth.log; exit 1; }; \
+	$(MAKE) top-gds $(release_layout) || exit 1; \
+	signoff run signoff/bsc_slice.toml -j $(release_split) > build/logs/signoff_bsc_slice.log 2>&1 & slice=$$!; \
+	signoff run signoff/bsc_top.toml -j $(release_split) > build/logs/signoff_bsc_top.log 2>&1 & top=$$!; \
 	wait $$slice || status=1; \
-	cat build/logs/signoff_bsc_slice.log; \
-	wait $$eco_synth || { cat build/logs/eco_synth.log; status=1; }; \
-	if [ $$status -eq 2 ]; then exit 1; fi; \
-	signoff run signoff/bsc_top.toml -j $(THREADS) > build/logs/signoff_bsc_top.log 2>&1 & top=$$!; \
-	$(MAKE) eco-layout || status=3; \
-	$(MAKE) checks-layout $(final_dbs) || status=1; \
 	wait $$top || status=1; \
-	cat build/logs/signoff_bsc_top.log; \
-	if [ $$status -eq 3 ]; then $(MAKE) checks-signoff $(final_dbs); exit 1; fi; \
-	signoff run signoff/bsc_top_eco.toml -j $(THREADS) > build/logs/signoff_bsc_top_eco.log 2>&1 & eco=$$!; \
-	$(MAKE) checks-signoff $(final_dbs) || status=1; \
-	$(MAKE) checks-eco-layout || status=1; \
+	cat build/logs/signoff_bsc_slice.log build/logs/signoff_bsc_top.log; \
+	if ! $(MAKE) eco-layout $(release_layout); then $(MAKE) checks-layout checks-signoff CHECK_THREADS=$(RELEASE_THREADS) $(final_dbs); exit 1; fi; \
+	signoff run signoff/bsc_top_eco.toml -j $(release_split) > build/logs/signoff_bsc_top_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) checks-layout CHECK_THREADS=$(release_split) $(final_dbs) || status=1; \
+	$(MAKE) checks-signoff CHECK_THREADS=$(release_split) $(final_dbs) || status=1; \
 	wait $$eco || status=1; \
 	cat build/logs/signoff_bsc_top_eco.log; \
-	$(MAKE) checks-eco-signoff || status=1; \
+	$(MAKE) checks-eco CHECK_THREADS=$(RELEASE_THREADS) || status=1; \
+	exit $$status
+
+# the derivative within K24_BUDGET. its slice is laid out at 4 threads and
+# its top at 7, the counts its recorded rows were made at.
+K24_BUDGET ?= 7
+K24_SLICE_THREADS ?= 4
+K24_TOP_THREADS ?= 7
+k24_split = $(shell echo $$(( $(K24_BUDGET) / 2 )))
+k24_layout = TOP_LINE=k24 THREADS=$(K24_SLICE_THREADS) TOP_THREADS=$(K24_TOP_THREADS)
+signoff-k24:
+	@mkdir -p build/logs
+	@status=0; \
+	$(MAKE) k24-source || exit 1; \
+	$(MAKE) gds $(k24_layout) || exit 1; \
+	$(MAKE) top-gds $(k24_layout) || exit 1; \
+	signoff run signoff/bsc_slice_k24.toml -j $(k24_split) > build/logs/signoff_bsc_slice_k24.log 2>&1 & slice=$$!; \
+	signoff run signoff/bsc_top_k24.toml -j $$(( $(K24_BUDGET) - $(k24_split) )) > build/logs/signoff_bsc_top_k24.log 2>&1 & top=$$!; \
+	wait $$slice || status=1; \
+	wait $$top || status=1; \
+	cat build/logs/signoff_bsc_slice_k24.log build/logs/signoff_bsc_top_k24.log; \
+	$(MAKE) checks-k24 CHECK_THREADS=$(K24_BUDGET) || status=1; \
 	exit $$status
 
 # hand-off views of both levels beside their databases: GDS and netlist

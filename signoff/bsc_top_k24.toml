@@ -1,5 +1,7 @@
 include = "signoff/bsc_top_k24.limits.toml"
 design = "designs/bsc_top_k24.json"
+# the release 1.x line shares the machine with this run in make signoff
+patience = 2
 
 [files]
 synth = "build/bsc_top_k24/1_synth.v"
