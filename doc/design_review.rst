@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it (R1 to R7). A second reading of the plan against the requirements added S1 and S2. The mirrored north macros, the slice's own clock tree and the power grid on M8 and M9 were reviewed in the same way once they were planned (T1 to T6). A claim from that review that the 256x128 view is 67.2 um tall did not hold for the installed LEF, which is 16.72 x 84 um. The lane pipe's ready structure changed after the top's sign-off runs and was reviewed in the same way (U1, U2), and so were the third row pair of lanes 6 and 7 and the return advance's own reset register, which followed run closure-9 (U3, U4). The spare cells of release 1.1 were reviewed against the flow and the checks as they stood at run closure-10 before they were built (V1 to V5). Release 1.2's metal-only change of the TIMING decode was reviewed against release 1.1's RTL, benches, flow, checks and sign-off configuration before it was built (W1 to W5). That review also found that a symbol of 15 does reach 13, 62 symbols later after wrapping from 63 to 0, which the interface manual of release 1.2 states. Worked through and found sound there: rows leave reset from north to south, and a single row register's ready includes its own reset and the ready below it, so no word enters a register in reset; a pair takes a word in every cycle in which its ready is high, so a lane still moves one word a cycle; and one group separates two symbol-start words, so at most one start word lies between the symbol table's take at the head and its release at the port register. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The state column says whether that test or run has been seen to pass on the design as it stands, and names the run in the run table (runs/runs.rst).
+The plan was reviewed before design work by working concrete cases through it (R1 to R7). A second reading of the plan against the requirements added S1 and S2. The mirrored north macros, the slice's own clock tree and the power grid on M8 and M9 were reviewed in the same way once they were planned (T1 to T6). A claim from that review that the 256x128 view is 67.2 um tall did not hold for the installed LEF, which is 16.72 x 84 um. The lane pipe's ready structure changed after the top's sign-off runs and was reviewed in the same way (U1, U2), and so were the third row pair of lanes 6 and 7 and the return advance's own reset register, which followed run closure-9 (U3, U4). The spare cells of release 1.1 were reviewed against the flow and the checks as they stood at run closure-10 before they were built (V1 to V5). Release 1.2's metal-only change of the TIMING decode was reviewed against release 1.1's RTL, benches, flow, checks and sign-off configuration before it was built (W1 to W5). The K = 24 derivative was reviewed against the requirements, the project as built at release 1.2 and the command's help before it was built (X1 to X5). That review also found that a symbol of 15 does reach 13, 62 symbols later after wrapping from 63 to 0, which the interface manual of release 1.2 states. Worked through and found sound there: rows leave reset from north to south, and a single row register's ready includes its own reset and the ready below it, so no word enters a register in reset; a pair takes a word in every cycle in which its ready is high, so a lane still moves one word a cycle; and one group separates two symbol-start words, so at most one start word lies between the symbol table's take at the head and its release at the port register. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The state column says whether that test or run has been seen to pass on the design as it stands, and names the run in the run table (runs/runs.rst).
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +181,33 @@ The plan was reviewed before design work by working concrete cases through it (R
      - Both ``tool:`` rows are listed under the patched top's name with the figures of its own run, with ``make top-ir`` and ``make wells`` run on the patched database, and its row is written by ``--record`` from a first clean run.
      - the verdict of the patched top in the release run
      - run eco-record-1 wrote the patched top's row with ``--record``; in the counting run release-1.2 it gives SIGNOFF OPEN with only ir and lvs open and record passing, and ``--release`` fails on those two only; the stand-ins pass on the patched top from build/checks_eco in the same run: ``make wells`` (3,836 n-wells, 20,782 taps) and ``make top-ir`` (1.46% VDD, 1.30% VSS, as in release 1.1)
+   * - X1
+     - A derivative built by passing K = 24 to synthesis keeps ``bsc_slice`` at its default of 12 for the command's bench, coverage, mutants and rtl items, and a hardened block is instantiated without overrides, so the K = 24 layout would be judged against K = 12 RTL. The top's synthesis also drops the parameters of a black-box instance.
+     - high
+     - The derivative is a copy of release 1.2's sources written by ``make k24-source``, with ``bsc_slice_k24`` (K = 24 by default) and ``bsc_top_k24`` (no override), each with its own design file, and its own change in k24/, apart from eco/.
+     - rtl, bench and levels items of both derivative levels
+     - the slice's rtl and bench items pass in run k24-slice-signoff-1; the top's bench passes in run k24-function-1; the top's rtl and levels items have not run yet
+   * - X2
+     - The slice bench reads ``tests/cases/slice_*`` by a fixed path and the model fixes K = 12, so the K = 24 slice would be checked against 86-word sections, and its own cases written there would break release 1.1's bench and CI's case check.
+     - high
+     - Both benches of the copy take their case folder from ``CASE_FOLDER``, the copy's model and generator run at K = 24 into the copy's own folder, and every derivative bench run is made on the K = 12 design, where it must fail.
+     - bench items of both derivative levels; ``make k24-bench-k12``
+     - 11 slice and 12 top bench runs pass from the copy's cases, and ``make k24-bench-k12`` sees all 23 end in BENCH FAIL on the K = 12 design, at the first header word (run k24-function-1)
+   * - X3
+     - Register copies of the candidate keys, one per half of the list, have the same inputs, and Yosys merges them into one register with all 25 loads without a report.
+     - medium
+     - Copies carry a keep attribute or sit in units of their own, and the netlist's flop count shows that they survived.
+     - synthesis run record of the derivative slice
+     - no copy was needed: without one the key paths keep 81.5 ps at placement and 41.3 ps after routing at SS, and the loop 259.0 and 223.9 ps (runs k24-place-2 and k24-slice-route-1); the synthesized slice has 4,951 flops, release 1.1's 4,674 and the 277 of the twelve added entries and the wider fill count
+   * - X4
+     - The release 1.x line alone asks for more than 15 threads in most phases and took 4 h 11 min, so a second line beside it would oversubscribe the machine, and its time and peak memory were never measured.
+     - high
+     - Each line has one thread budget for all its concurrent jobs, 8 for release 1.x and 7 for the derivative, with the layout thread counts pinned, and the derivative top's sign-off sets patience 2.
+     - the side-by-side trial and the counting run of ``make signoff``
+     - not run yet
+   * - X5
+     - The bumps are written on a 40 um grid from the west edge, so the wider die gets no new column, and its east edge lies 29 um from the nearest VDD bump and 39 um from the nearest VSS bump, over the right slices' history macros.
+     - medium
+     - The derivative's bump array is centred on its die, with the M9 straps moved under its columns, and the top's drop is read at the east and the west slices.
+     - the derivative's top drop check (``make checks-k24``)
+     - the centred array leaves the east edge 17.3 um from a VSS column and 27.3 um from a VDD column (run k24-top-place-1); the drop has not been read yet

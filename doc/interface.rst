@@ -259,3 +259,23 @@ Ports of bsc_slice
    ==================== ===== ===== ===================================================================
 
 The ``cfg_*`` inputs other than ``cfg_lane`` are read only with a word that has ``in_symbol_start`` high. The slice derives ``g = 8j + cfg_lane`` from its own group count ``j``, which starts at 0 with each symbol-start word.
+
+Derivative at K = 24
+--------------------
+
+The derivative levels ``bsc_top_k24`` and ``bsc_slice_k24`` select K = 24 beams per group and are otherwise release 1.2's design, the TIMING range test included. Their ports, clock, modes, resets, packets and formats are those given above, and only the figures that follow from K change.
+
+.. table:: figures that follow from K
+
+   ========================================== ======== ========
+   figure                                     K = 12   K = 24
+   ========================================== ======== ========
+   beam count in header bits 18:12            12       24
+   beams in the mask (bits set)               12       24
+   section words, full group                  86       170
+   section words, single-PRB group            50       98
+   payload words, full group                  84       168
+   payload words, single-PRB group            48       96
+   ========================================== ======== ========
+
+At K = 24 the readout makes 576 sample reads for a full group. With all eight lanes ending their groups together, each slice drains its section in about 680 cycles at its eighth of the egress, inside the 768 cycles of a group, so ``lane_ready`` stays high in a stream of full groups. A single-PRB group that follows a full group is held at its last word until the previous section has left, and its header still leaves within 16 cycles of the accepted last word.

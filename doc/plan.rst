@@ -299,3 +299,41 @@ Sizing
 ------
 
 K is planned at 16 and accepted from 12 to 24. It is chosen after the first synthesis of the slice with scan flops and clock gates, to bring the slice nearest 26,000 cells. The counts at each K tried are in the run table (runs/runs.rst).
+
+Derivative at K = 24
+--------------------
+
+The derivative ``bsc_slice_k24`` and ``bsc_top_k24`` keeps the 24 strongest beams of each group, the top of the accepted range. Its function is release 1.2's, the TIMING range test included as RTL. Its sources are a copy of release 1.2's patched sources that ``make k24-source`` writes into build/k24/src (k24/k24.mk). The copy renames ``bsc_slice`` to ``bsc_slice_k24`` with K = 24 as its default and ``bsc_top`` to ``bsc_top_k24``, which instantiates ``bsc_slice_k24`` without a parameter override, and then applies the derivative's own patches in k24/. A build by parameter is not used, because a bench, a mutant run and a hardened block each take a module with its defaults. The derivative therefore has its own design files (designs/bsc_slice_k24.json, designs/bsc_top_k24.json), case folder, configurations and build folders, and release 1.1 and 1.2 keep theirs.
+
+.. table:: derivative rates and section sizes
+
+   ============================================ ======== ========
+   quantity                                     K = 12   K = 24
+   ============================================ ======== ========
+   sample reads per full group                  288      576
+   section words, full group (2 + 7 K)          86       170
+   section words, single-PRB group (2 + 4 K)    50       98
+   payload words, full group                    84       168
+   egress at full load                          42 Gb/s  84 Gb/s
+   drain at an eighth of the egress (cycles)    344      680
+   list fill count width (bits)                 4        5
+   ============================================ ======== ========
+
+K is set in ``bsc_slice_k24`` and reaches ``bsc_topk`` (list length and fill count) and ``bsc_section_tx`` (beam count in the header, payload length). The readout walks the 24 beams of the mask and reads 576 sample words, which fits the 768 cycles of the double buffer. The BFP, the history, the energy unit and the spine do not depend on K. The header carries K in its beam count field, so a user reads 24 there.
+
+The header latency plan is release 1.1's, since the list's insertion still takes one cycle and the mask one more, and no stage is added: 9 cycles from the accepted last word, against the 16-cycle bound. When all eight lanes end their groups together each slice drains its section at the fair eighth of the egress in about 680 of the 768 cycles. A single-PRB group that follows a full group is held until the previous section has left, for up to about 300 cycles at K = 24, and still takes under 768.
+
+The list grows from 12 to 24 entries. Its loop (an entry's key, the compares with the two candidates, the shift select of that entry and of the two above it, back to the entry) does not lengthen, but each candidate key now drives 25 comparators and the list covers twice the area. The first synthesis with LVT, RVT and SLVT cells gave 27.7% SLVT (run k24-synth-1), over the 25% cap, so the derivative slice is mapped with LVT and RVT only, and repair may add SLVT where a path fails. Timed at SS with 5% OCV, 30 ps of uncertainty, scan flops and clock gates, the candidates' key paths keep 81.5 ps at placement and the loop 259.0 ps, while the slice's worst path (72.9 ps) lies in the energy unit (run k24-place-2), so neither a copy of the key registers nor an earlier ordering of the pair was needed.
+
+The slice keeps release 1.1's arrangement and its height of 170.64 um, so its pitch along the spine is unchanged, and widens to 53% at the start of placement. With 4,275.5 um2 of cells the width is (4,275.5 / 0.53 + 10,151) / 170.1 = 107.10 um, rounded up to 107.136 um on the 0.432 um grid, which starts placement at 52.97%. The pins stay on the west edge at release 1.1's heights and the clock pin at mid-height. The history column moves 5.2 um farther from the clock pin.
+
+.. table:: derivative outlines
+
+   ============== ==================== ===================== =============
+   level          width um             height um             area um2
+   ============== ==================== ===================== =============
+   bsc_slice_k24  107.136              170.64                18,281.7
+   bsc_top_k24    244.512              712.8                 174,288.2
+   ============== ==================== ===================== =============
+
+The top's spine column (30.24 um), its bands and the slice pitch are release 1.1's, and the die widens by twice the slice's growth. The slices grow away from the spine, so each slice's spine edge, its pins and its clock tap keep their offsets from the spine's centre line, and the H-tree keeps its shape, layers and taps with only the die offset changed. The bump array keeps its 40 um pitch and is centred on the wider die, and the top's drop is read at the east slices, which lie farthest from a bump column.

@@ -1,0 +1,112 @@
+Derivative at K = 24, first pass
+================================
+
+These runs take the K = 24 derivative (``bsc_slice_k24``, ``bsc_top_k24``) from its first synthesis to its first sign-off runs. Its sources are written by ``make k24-source`` from release 1.2's copy, and every run below is on the derivative's own design files and build folders. The slice was laid out at 4 threads and the top at 7.
+
+Synthesis and the SLVT share
+----------------------------
+
+Run k24-synth-1 synthesized the slice RTL with K = 24 given on the command line (``make synth SYNTH_PARAMS=K=24``, the slice RTL being the same in release 1.1, 1.2 and the derivative) with the flow's own script and SLVT among the cell flavours, as release 1.1's slice is. It gave 29,840 cells, 4,951 flops and 8,278 SLVT cells, 27.7% of the cells, over the 25% cap (release 1.1's slice was 24.9% at synthesis and 19.63% as routed). The derivative slice's synthesis therefore maps to LVT and RVT cells only (``synth_flavours`` in flow/bsc_slice_k24/setup.tcl), and the later stages keep all three flavours, so that repair may add SLVT where a path fails.
+
+.. list-table:: cells by unit after synthesis, run k24-synth-2 (LVT and RVT)
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ingress
+     - 765
+   * - sample store
+     - 880
+   * - energy
+     - 12,046
+   * - history
+     - 3,594
+   * - top-K list
+     - 8,118
+   * - readout
+     - 594
+   * - BFP
+     - 2,954
+   * - section transmitter
+     - 885
+   * - slice
+     - 29,846, 4,951 flops, 0 SLVT
+
+The list grew from 4,478 cells at K = 12 (release-1.2's synthesis) to 8,118. The flop count is release 1.1's 4,674 plus the 277 of the twelve added entries (17-bit key and 6-bit beam) and the fill count's added bit.
+
+The loop and the candidates' key paths
+--------------------------------------
+
+``make k24-loop-timing`` (k24/loop_timing.tcl) times, at SS with the ``func`` sign-off SDC (5% OCV, 30 ps setup uncertainty), the paths from the list's registers back to them (the loop), from the history unit's key and index registers into the list (the candidates' keys), and the slice's worst. The floorplan database holds the scan flops and clock gates, placement uses the placement estimate, and the routed database its own extraction with the built tree.
+
+.. code-block:: text
+
+   floorplan  loop       slack    388.6 ps  u_topk.entry_key[0][113]$_DFFE_PP_/QN -> u_topk.entry_key[0][125]$_DFFE_PP_/D
+   floorplan  keys       slack    310.4 ps  u_history.key_index[0]$_DFF_P_/QN -> u_topk.entry_key[2][31]$_DFFE_PP_/D
+   placement  loop       slack    259.0 ps  u_topk.entry_key[0][37]$_DFFE_PP_/QN -> u_topk.entry_beam[3][5]$_DFFE_PP_/D
+   placement  keys       slack     81.5 ps  u_history.odd_key[1]$_DFF_P_/QN -> u_topk.entry_key[1][101]$_DFFE_PP_/D
+   placement  slice      slack     72.9 ps  u_ingress.word_data[2]$_DFFE_PP_/QN -> u_energy.high_low[0][13]$_DFF_P_/D
+   routed     loop       slack    223.9 ps  u_topk.entry_key[0][37]$_DFFE_PP_/QN -> u_topk.entry_beam[3][5]$_DFFE_PP_/D
+   routed     keys       slack     41.3 ps  u_history.odd_key[1]$_DFF_P_/QN -> u_topk.entry_beam[10][5]$_DFFE_PP_/D
+
+At the floorplan, without wires and without SLVT, the slice's worst path was -45.8 ps in the energy unit's squares, and placement's repair closed it. The key paths, whose registers each drive 25 comparators, are the slice's worst once routed, with 41.3 ps, and the loop keeps more than 200 ps at every step. Placed timing was met by the RTL as copied, so neither a second copy of the key registers nor an earlier ordering of the pair was made, and the derivative's RTL is release 1.2's with K = 24.
+
+Slice outline
+-------------
+
+Run k24-place-1 placed the slice at 108.432 um, the plan's estimate, and started placement at 51.56%, with 4,275.5 um2 of cells against 8,291.7 um2 of free core. At 53% the width is (4,275.5 / 0.53 + 10,151) / 170.1 = 107.10 um, which rounds up to 107.136 um on the 0.432 um grid. Run k24-place-2 at that width starts placement at 52.97% (tests/check_floorplan.tcl, which passes whole: pins on the west edge at release 1.1's heights, clock pin at 85.308 um, macros, channels, four chains of 1,243, 1,243, 1,243 and 1,242 flops).
+
+.. code-block:: text
+
+   cell area 4275.5 um2, core 18223.8 um2, macros with keep-outs 10152.6 um2
+   pass  utilization at the start of placement 52.97% (target 53.0 +- 1.5)
+   placed: utilization 53.13% with spares, 52.87% without (180 spare cells, 21.0 um2)
+
+Slice layout and sign-off
+-------------------------
+
+Run k24-slice-route-1 took the slice from run k24-place-2 through the tree, global and detailed routing and GDS at 4 threads: no overflow and no router violation. Its setup at SS was +60.4 ps after the tree and +28.9 ps at global route, and hold at FF +9.4 and +9.5 ps, on the flow's estimates. Run k24-slice-signoff-1 is ``signoff run signoff/bsc_slice_k24.toml -j 4`` on that database:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bsc_slice_k24 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   error run: runs/signoff.csv has no row for bsc_slice_k24: run once with --record, and commit it
+
+Every check but record passes. The record item fails because runs/signoff.csv has no row for the derivative yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 slice (release-1.1)
+     - derivative slice (k24-slice-signoff-1)
+   * - outline
+     - 101.952 x 170.64 um, 17,397 um2
+     - 107.136 x 170.64 um, 18,282 um2
+   * - cells synthesized, placed
+     - 26,258, 27,740
+     - 29,846, 31,184
+   * - cell area
+     - 3,994.5 um2
+     - 4,442.3 um2
+   * - setup at SS, hold at FF
+     - +88.5 ps, +6.4 ps
+     - +41.3 ps, +4.2 ps
+   * - clock insertion, skew at SS
+     - 175.3 ps, 16.5 ps
+     - 176.9 ps, 18.9 ps
+   * - SLVT share, hold buffers (checks/figures.tcl)
+     - 19.63%, 2.09%
+     - 1.53%, 1.85%
+   * - static drop
+     - 0.39%
+     - 0.31%
+   * - power at the workload
+     - 46.4 mW
+     - 46.8 mW
+   * - header latency, group cycles, single-PRB group after a full group
+     - 9, 768, 383
+     - 9, 768, 603
+   * - coverage, mutants
+     - 100%, 100%
+     - 100% of 436 lines and 177 branches, 30 of 30 and 20 of 20
