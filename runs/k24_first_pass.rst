@@ -51,6 +51,42 @@ The loop and the candidates' key paths
 
 At the floorplan, without wires and without SLVT, the slice's worst path was -45.8 ps in the energy unit's squares, and placement's repair closed it. The key paths, whose registers each drive 25 comparators, are the slice's worst once routed, with 41.3 ps, and the loop keeps more than 200 ps at every step. Placed timing was met by the RTL as copied, so neither a second copy of the key registers nor an earlier ordering of the pair was made, and the derivative's RTL is release 1.2's with K = 24.
 
+Function checks
+---------------
+
+Run k24-function-1 is ``make ci-k24-function`` at 4 threads: the copy's model tests (41), ``make k24-bench-k12`` and ``signoff run --only lock,design,bench,coverage,mutants`` at both derivative levels. Both levels give SIGNOFF PARTIAL with all five groups passing. The slice bench has 11 runs, release 1.1's eight and ``fair``, ``ties`` and ``late``. ``fair`` holds ``section_ready`` high one cycle in four, a slice's eighth of the egress, and ``late`` makes beams 56 to 63 enter the list in the last four words of the last RE. The top bench has release 1.2's 12 runs, and its workload fails if ``lane_ready`` falls in a stream of full groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - header latency (limit 16)
+     - 9 cycles
+     - \-
+   * - group cycles at full load (limit 768)
+     - 768
+     - 768, all lanes in phase, ``lane_ready`` never low
+   * - single-PRB group after a full group
+     - 603 cycles, 700 in ``fair``
+     - 690 cycles (383 and 307 held)
+   * - coverage
+     - 100% of 436 lines and 177 branches
+     - 100% of 655 lines and 287 branches
+   * - mutants
+     - 30 of 30, 20 of 20 control
+     - 30 of 30, 19 of 20 control
+
+Every run of both benches ends in BENCH FAIL on release 1.2's K = 12 RTL, renamed, at the first header word, whose beam count reads 12:
+
+.. code-block:: text
+
+   test=workload    FAIL   BENCH FAIL: section word 0: got 037045000010c910 last 0, expected 0370450000118910 last 0 (cycle 783, test workload)
+   every run of both derivative benches ends in BENCH FAIL on the K = 12 design, as it must
+
+The target itself was seen to fail with a K = 24 slice in place of the K = 12 one, where all 23 runs pass. The top's surviving control mutant is release 1.1's: the ingress loads the symbol's metric shift on every word but the symbol-start word. The spine holds ``cfg_*`` from one symbol start to the next, so no top-level stimulus can tell, and the slice bench catches it in both ``stalls`` runs and ``minreset``.
+
 Slice outline
 -------------
 

@@ -1018,3 +1018,80 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - this table
+   * - k24-synth-1
+     - derivative slice
+     - synthesis of the slice RTL at K = 24 with LVT, RVT and SLVT: 27.7% SLVT, over the cap
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,840
+     - \-
+     - k24_first_pass.rst
+   * - k24-synth-2
+     - derivative slice
+     - synthesis of bsc_slice_k24 with LVT and RVT only: 0 SLVT, list 8,118 cells
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,846
+     - \-
+     - k24_first_pass.rst
+   * - k24-place-1
+     - derivative slice
+     - placement at 108.432 um: 51.56% at the start of placement
+     - +97.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 31,354
+     - 4,275.5 at the start
+     - k24_first_pass.rst
+   * - k24-place-2
+     - derivative slice
+     - placement at 107.136 um: 52.97% at the start; loop +259.0 ps, keys +81.5 ps
+     - +72.9
+     - 0
+     - \-
+     - \-
+     - \-
+     - 31,313
+     - 4,275.5 at the start
+     - k24_first_pass.rst
+   * - k24-slice-route-1
+     - derivative slice
+     - tree, routing and GDS at 4 threads; loop +223.9 ps, keys +41.3 ps on the flow's extraction
+     - +41.3
+     - 0
+     - +9.5 (global route)
+     - 0
+     - 0
+     - 31,184
+     - 4,442.3
+     - k24_first_pass.rst
+   * - k24-slice-signoff-1
+     - derivative slice
+     - signoff run: 28 passed, record failed (no row yet)
+     - +41.3
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 31,184
+     - 4,442.3
+     - k24_first_pass.rst
+   * - k24-function-1
+     - derivative, both levels
+     - --only lock,design,bench,coverage,mutants at both levels and make k24-bench-k12: 100% coverage, mutants 50 of 50 (slice) and 49 of 50 (top), 23 of 23 runs fail on K = 12
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - k24_first_pass.rst
