@@ -123,9 +123,9 @@ ci-release:
 # early sign-off and the floorplan check
 ci-k24:
 	$(MAKE) ci-k24-function
-	$(MAKE) place BLOCK=bsc_slice_k24 THREADS=$(K24_THREADS)
+	$(MAKE) place BLOCK=bsc_slice_k24 OUT=build/bsc_slice_k24 THREADS=$(K24_THREADS)
 	signoff run signoff/bsc_slice_k24.toml -j $(K24_THREADS) --early build/bsc_slice_k24/3_place.odb --out build/ci/k24-slice-early
-	BLOCK=bsc_slice_k24 $(OPENROAD) -exit -no_init tests/check_floorplan.tcl
+	BLOCK=bsc_slice_k24 OUT=build/bsc_slice_k24 $(OPENROAD) -exit -no_init tests/check_floorplan.tcl
 
 test: ci
 

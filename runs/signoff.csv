@@ -15,6 +15,24 @@ bsc_slice,setup_slack_ns,0.088468
 bsc_slice,synth_cells,26258
 bsc_slice,timed_endpoints,21022
 bsc_slice,wire_length_um,210258
+bsc_slice_k24,bench_cycles,27524
+bsc_slice_k24,bench_fair_group_cycles,768
+bsc_slice_k24,bench_fair_short_group_cycles,700
+bsc_slice_k24,bench_group_cycles,768
+bsc_slice_k24,bench_header_latency_cycles,9
+bsc_slice_k24,bench_short_group_cycles,603
+bsc_slice_k24,cell_area_um2,4442.26
+bsc_slice_k24,core_area_um2,18223.8
+bsc_slice_k24,die_area_um2,18281.7
+bsc_slice_k24,excepted_endpoints,0
+bsc_slice_k24,exceptions,3
+bsc_slice_k24,hold_slack_ns,0.004195
+bsc_slice_k24,period_ns,1
+bsc_slice_k24,power_mw,46.8018
+bsc_slice_k24,setup_slack_ns,0.041339
+bsc_slice_k24,synth_cells,29838
+bsc_slice_k24,timed_endpoints,22130
+bsc_slice_k24,wire_length_um,238273
 bsc_top,bench_cycles,27122
 bsc_top,bench_group_cycles,768
 bsc_top,bench_short_group_cycles,768
