@@ -270,3 +270,11 @@ checks-eco-layout:
 
 checks-eco-signoff:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-list CHECK_LIST="$(checks_eco_signoff)" $(eco_check_vars)
+
+# release 1.x's netlists, DEFs and layouts against those of another build, as
+# make same-build REFERENCE=/path/to/that/build
+REFERENCE ?=
+.PHONY: same-build
+same-build:
+	@test -n "$(REFERENCE)" || { echo "FAIL  no REFERENCE build folder given"; exit 1; }
+	python3 -B checks/same_build.py build $(REFERENCE) --threads $(CHECK_THREADS)

@@ -1095,3 +1095,14 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - k24_first_pass.rst
+   * - release-rebuild-1
+     - both
+     - make top-gds and make eco-layout at 8 threads from a clean clone of f3f9d62 (flow and checks generalized for the derivative), 2 h 20 min beside the derivative's top: netlists and DEFs of the slice, frozen top and patched top equal to release-1.2's, GDS without XOR difference
+     - +23.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 32,579
+     - 4,639.5
+     - release_rebuild.rst
