@@ -357,9 +357,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.5
+# a die wider than grid_middle's moves the upright straps with the spine, so
+# that they keep their places about its centre line
+set grid_shift 0.0
+if {[info exists grid_middle]} {
+  set grid_shift [expr {$die_middle - $grid_middle}]
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
+  -offset [expr {fmod(1.5 + $grid_shift, $m5_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch \
+  -offset [expr {fmod(2.7 + $grid_shift, $m7_pitch)}]
 add_pdn_connect -grid core -layers {M1 M2}
 # The rail stacks land on the M3 and M4 tracks. The rails follow the 0.27 um
 # rows and the M4 tracks a 0.048 um pitch, and seven landings in eight fell

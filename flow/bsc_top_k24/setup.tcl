@@ -23,3 +23,9 @@ set blackboxes [list $slice_master]
 
 # bumps centred on the wider die
 set bump_centred 1
+
+# the H-tree's branches run on M7 along the spine's centre line. Counted from
+# the wider die's west edge, an M7 strap of each rail lay within 0.8 um of it,
+# and global routing took the tree's rule off nine of its nets (run
+# k24-top-route-1). Release 1.1's die middle is where the straps count from.
+set grid_middle 117.072
