@@ -186,7 +186,7 @@ The plan was reviewed before design work by working concrete cases through it (R
      - high
      - The derivative is a copy of release 1.2's sources written by ``make k24-source``, with ``bsc_slice_k24`` (K = 24 by default) and ``bsc_top_k24`` (no override), each with its own design file, and its own change in k24/, apart from eco/.
      - rtl, bench and levels items of both derivative levels
-     - the slice's rtl and bench items pass in run k24-slice-signoff-1; the top's bench passes in run k24-function-1; the top's rtl and levels items have not run yet
+     - rtl, bench and gatesim pass at both derivative levels, and the top's levels item passes with ``bsc_slice_k24`` instantiated without override (runs k24-slice-signoff-1 and k24-top-signoff-1)
    * - X2
      - The slice bench reads ``tests/cases/slice_*`` by a fixed path and the model fixes K = 12, so the K = 24 slice would be checked against 86-word sections, and its own cases written there would break release 1.1's bench and CI's case check.
      - high
@@ -204,10 +204,10 @@ The plan was reviewed before design work by working concrete cases through it (R
      - high
      - Each line has one thread budget for all its concurrent jobs, 8 for release 1.x and 7 for the derivative, with the layout thread counts pinned, and the derivative top's sign-off sets patience 2.
      - the side-by-side trial and the counting run of ``make signoff``
-     - not run yet
+     - the layouts of both lines ran at once (8 and 7 threads) in runs release-rebuild-1 and k24-top-route-1, with a peak of 42.5 GB of memory in use of 48; the side-by-side ``make signoff`` has not been run, so its time is not measured
    * - X5
      - The bumps are written on a 40 um grid from the west edge, so the wider die gets no new column, and its east edge lies 29 um from the nearest VDD bump and 39 um from the nearest VSS bump, over the right slices' history macros.
      - medium
      - The derivative's bump array is centred on its die, with the M9 straps moved under its columns, and the top's drop is read at the east and the west slices.
      - the derivative's top drop check (``make checks-k24``)
-     - the centred array leaves the east edge 17.3 um from a VSS column and 27.3 um from a VDD column (run k24-top-place-1); the drop has not been read yet
+     - the centred array leaves the east edge 17.3 um from a VSS column and 27.3 um from a VDD column (run k24-top-route-1); the top's drop is 1.46% VDD and 1.32% VSS, worst east slice ``u_slice_3`` at 1.46% VDD against 1.05% for the west slices (run k24-checks-1)

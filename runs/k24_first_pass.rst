@@ -1,7 +1,7 @@
 Derivative at K = 24, first pass
 ================================
 
-These runs take the K = 24 derivative (``bsc_slice_k24``, ``bsc_top_k24``) from its first synthesis to its first sign-off runs. Its sources are written by ``make k24-source`` from release 1.2's copy, and every run below is on the derivative's own design files and build folders. The slice was laid out at 4 threads and the top at 7.
+These runs take the K = 24 derivative (``bsc_slice_k24``, ``bsc_top_k24``) from its first synthesis to its first sign-off runs. Its sources are written by ``make k24-source`` from release 1.2's copy, and every run below is on the derivative's own design files and build folders. The slice was laid out at 4 threads and the top at 7, with the flow of commit c4fe27a (the top's scripts of commit c971e08).
 
 Synthesis and the SLVT share
 ----------------------------
@@ -146,3 +146,83 @@ Every check but record passes. The record item fails because runs/signoff.csv ha
    * - coverage, mutants
      - 100%, 100%
      - 100% of 436 lines and 177 branches, 30 of 30 and 20 of 20
+
+Top layout
+----------
+
+Run k24-top-route-1 took ``bsc_top_k24`` from synthesis to GDS at 7 threads (``make k24-top-gds``), while run release-rebuild-1 laid out release 1.x at 8 threads beside it. The die is 244.512 x 712.8 um (174,288 um2). Every slice's spine edge, pin and clock pin lie at release 1.1's distance from the spine's centre line, the H-tree script gives release 1.1's 28 buffers moved 5.184 um east, and the bump array is centred with six columns a rail, its east edge 17.3 um from a VSS column and 27.3 um from a VDD column. Placement, the tree and the ECO rounds came out close to release 1.1's:
+
+.. code-block:: text
+
+   after repair, slow max slack: -18.1 ps, tns -698.4 ps
+   hold buffers: 3097, 225.8 um2, 4.7% of spine cell area
+   round 2, after: func  setup at SS    13.9 ps (tns      0.0), hold at FF    5.8 ps, slew over limit 0 pins, cap 0 pins
+   round 2, after: slice inputs at SS  146.5 ps outside at u_slice_1/in_data[14], budget 150.0 ps
+
+Global routing, which converged in one round of 50 extra iterations on release 1.1's top, ran about seven rounds on the derivative's and took the tree's non-default rule off nine nets before it left no overflow:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_level_1_north_0_0
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_centre
+
+The M7 straps are laid from the die's west edge every 10.8 um. On release 1.1's die none lies between 6.4 um west and 4.4 um east of the centre line, where the tree's trunk and branches run on M7. On the wider die a VDD strap lies 0.08 um and a VSS strap 0.76 um west of the centre line, inside the branches' column. The floorplan now counts the upright straps (M5 and M7) from release 1.1's die middle when ``grid_middle`` is set, which the derivative's setup does. Run k24-top-grid-1 took that floorplan through global routing: the straps lie at release 1.1's places about the centre line, global routing ended after 12 extra iterations with no overflow and no rule taken off, and release 1.1's floorplan with the change gave a DEF equal to run release-1.2's up to the order of group members. The change is for the next pass. The first pass's layout is not built from it.
+
+Top sign-off and checks
+-----------------------
+
+Run k24-top-signoff-1 is ``signoff run signoff/bsc_top_k24.toml -j 7`` on run k24-top-route-1:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bsc_top_k24 (not signed off): 27 passed; failed: ir, lvs, record; not applicable: frozen, antenna, rebuilt, faults
+   fail drop/VDD: 7.8222 % (at most 2.5), 49.3 mV at u_slice_5 (140.016, 271.08)
+   fail wells: 2288 n-wells reach no tap (fill every row)
+
+ir and lvs fail as release 1.1's top does, and stand listed as ``tool:`` rows under ``bsc_top_k24``. record fails because the derivative top has no row yet. levels, equiv, rtl, bench, gatesim, coverage and mutants pass, drc judges 0 markers in 360 of the die's 1,800 windows, setup is +14.1 ps at SS and hold +5.8 ps at FF, and power at the workload is 397.5 mW. Run k24-checks-1 is ``make checks-k24`` on both derivative levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (release-1.1)
+     - derivative (k24-checks-1)
+   * - flat setup at SS, hold at SS and FF
+     - +23.4 ps, \-, +6.4 ps
+     - +17.7 ps, +10.8 ps, +4.2 ps
+   * - boundary hold at SS and FF
+     - 52.0 ps, 28.6 ps
+     - 62.8 ps, 33.1 ps
+   * - least slice budget margin
+     - 4.9 ps (in_*)
+     - 5.2 ps (in_*)
+   * - taps at SS, spread
+     - 277.9 to 278.7 ps, 0.8 ps
+     - 324.1 to 348.9 ps, 24.9 ps (FAIL, limit 20)
+   * - insertion and skew over both levels
+     - 484.4 ps, 83.9 ps
+     - 547.1 ps, 96.4 ps
+   * - least spine path
+     - 33.6 ps
+     - 55.7 ps (lane 6 ready)
+   * - top drop VDD, VSS; with the slices
+     - 1.46%, 1.30%; 1.53%, 1.65%
+     - 1.46%, 1.32%; 1.76%, 1.62%
+   * - SLVT spine, flat; flat hold buffers
+     - 19.44%, 19.60%; 2.53%
+     - 17.89%, 3.44%; 2.34%
+   * - wells, taps in the top's GDS
+     - 3,836, 20,782
+     - 3,836, 20,782
+
+Scan shift passes through all 36 chains, the four-state reset simulation passes on RTL and netlists at both levels, and the spares pass. The taps of rows 2 and 3 arrive about 22 ps after those of rows 0 and 1, which breaks the 20 ps spread and brings the skew over both levels within 4 ps of its limit. The top's drop is read slice by slice: the worst east slice is ``u_slice_3`` (1.46% VDD) and the worst west one ``u_slice_6`` (1.32% VSS), so the east edge's distance from the bumps costs 0.4 points of VDD drop but stays inside 2.5%.
+
+RTL freeze
+----------
+
+The first pass called for no change of the RTL: the list's loop and key paths meet timing at every step, both levels pass their benches on RTL and netlists, and coverage is 100% of lines and branches at both. The derivative's RTL, release 1.2's with K = 24 as ``make k24-source`` writes it from commit c4fe27a, is frozen. What the pass leaves open is in the layout: the tap spread, which the strap change above addresses, and the top's row in runs/signoff.csv.
+
+Memory and time
+---------------
+
+With both lines' top layouts running at once, the memory in use peaked at 42.5 GB of 48 GB, when release 1.x's ECO reroute (21.5 GB) and the derivative's detailed routing and ECO (18.1 GB) overlapped. The derivative top took 2 h 55 min from synthesis to GDS (20:49 to 23:44) and its sign-off 34 min at 7 threads. The side-by-side ``make signoff`` was not run.

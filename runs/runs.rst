@@ -1106,3 +1106,69 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - 32,579
      - 4,639.5
      - release_rebuild.rst
+   * - k24-slice-record-1
+     - derivative slice
+     - signoff run --record: SIGNOFF PASS, row of runs/signoff.csv written
+     - +41.3
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 31,184
+     - 4,442.3
+     - k24_first_pass.rst
+   * - k24-top-route-1
+     - derivative top
+     - synthesis to GDS at 7 threads beside release-rebuild-1: global routing took the tree's rule off 9 nets; ECO round 2 +13.9 ps, +5.8 ps
+     - +13.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 32,990
+     - 4,667.1
+     - k24_first_pass.rst
+   * - k24-top-signoff-1
+     - derivative top
+     - signoff run -j 7: 27 passed; ir and lvs (tool rows) and record (no row) failed
+     - +14.1
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 32,990
+     - 4,667.1
+     - k24_first_pass.rst
+   * - k24-checks-1
+     - derivative, both levels
+     - make checks-k24: every check passes but the tap spread, 24.9 ps against 20; flat +17.7 ps, +4.2 ps
+     - +17.7 (flat)
+     - 0
+     - +4.2 (flat)
+     - \-
+     - \-
+     - \-
+     - \-
+     - k24_first_pass.rst
+   * - k24-top-grid-1
+     - derivative top
+     - floorplan to global route with the upright straps counted from release 1.1's die middle: no overflow, no rule taken off
+     - -10.3 (global route)
+     - \-
+     - +9.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - k24_first_pass.rst
+   * - ci-clean-clone-10
+     - both
+     - make ci through .ci/run from a clean clone of 51dc29c with an empty environment, the derivative's checks beside release 1.x's (21.1 minutes)
+     - 0 (slice)
+     - 0 (slice)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - this table

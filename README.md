@@ -4,7 +4,7 @@ Mazzano-BSC is the uplink beamspace compression engine of a 64T64R radio unit. I
 
 ![routed top: eight slices beside the spine column, lane pins on the north edge, egress on the south edge](runs/pictures/bsc_top_route.png)
 
-This README describes release 1.1, whose layout and figures come from commit 42b5aa4. Run release-1.1 built that commit with `make signoff THREADS=8 TOP_THREADS=8` from a clean checkout with an empty build folder, and then ran `signoff run --release` at both levels and the drc item on four further samples (runs/release_1_1.rst). Unless a row names another run, the figures below are from run release-1.1. It repeated run spares-2, the run that wrote both rows of runs/signoff.csv, figure for figure. Release 1.2, a metal-only change of the top's TIMING decode on release 1.1's layout, is described in its own section below. Its figures come from run release-1.2, `make signoff THREADS=8 TOP_THREADS=8` from a clean checkout of commit 36a324a, which holds its row of runs/signoff.csv, with an empty build folder (runs/release_1_2.rst). That run built release 1.1 again, and its slice and frozen top gave the same verdicts and figures as run release-1.1.
+This README describes release 1.1, whose layout and figures come from commit 42b5aa4. Run release-1.1 built that commit with `make signoff THREADS=8 TOP_THREADS=8` from a clean checkout with an empty build folder, and then ran `signoff run --release` at both levels and the drc item on four further samples (runs/release_1_1.rst). Unless a row names another run, the figures below are from run release-1.1. It repeated run spares-2, the run that wrote both rows of runs/signoff.csv, figure for figure. Release 1.2, a metal-only change of the top's TIMING decode on release 1.1's layout, is described in its own section below. Its figures come from run release-1.2, `make signoff THREADS=8 TOP_THREADS=8` from a clean checkout of commit 36a324a, which holds its row of runs/signoff.csv, with an empty build folder (runs/release_1_2.rst). That run built release 1.1 again, and its slice and frozen top gave the same verdicts and figures as run release-1.1. The K = 24 derivative (`bsc_slice_k24`, `bsc_top_k24`) is at its first pass and not signed off. Its section below gives its state and the commits that its figures come from.
 
 ## Targets
 
@@ -73,16 +73,47 @@ The patched top gives SIGNOFF OPEN in run release-1.2, with 29 items passed and 
 
 To build release 1.1 alone, run `make top-gds` and `signoff run signoff/bsc_top.toml`. To build release 1.2, run `make eco-layout` (which builds release 1.1 first) and `signoff run signoff/bsc_top_eco.toml`. `make signoff` builds and signs off the slice, the frozen top and the patched top, with their checks. It took 4 h 11 min on 15 cores in run release-1.2, against 3 h 42 min for release 1.1 alone.
 
+## Derivative at K = 24
+
+The derivative keeps the 24 strongest beams of each group and carries release 1.2's function as RTL. `make k24-source` writes its sources into build/k24/src from release 1.2's patched copy, renames `bsc_slice` to `bsc_slice_k24` (K = 24 by default) and `bsc_top` to `bsc_top_k24`, and applies the patches in k24/. It has its own design files (designs/bsc_slice_k24.json, designs/bsc_top_k24.json), case folder, sign-off configurations (signoff/bsc_slice_k24.toml, signoff/bsc_top_k24.toml, with the locked limits of the same names) and build folders, and is built from the same flow and checks as release 1.1 (flow/bsc_slice_k24, flow/bsc_top_k24, k24/*.mk). The plan's section Derivative at K = 24 derives its sizes, and the interface manual gives what changes for a user. Its runs are recorded in runs/k24_first_pass.rst.
+
+The derivative's RTL is release 1.2's with K = 24. Timed at SS with 5% OCV, the candidates' key paths keep 81.5 ps at placement and 41.3 ps after routing and the list's loop 259.0 and 223.9 ps, so no change of the RTL was needed. Its synthesis maps to LVT and RVT only, since SLVT took 27.7% of the cells at the first synthesis.
+
+| figure | limit | derivative slice | run |
+|---|---|---|---|
+| header latency | 16 cycles | 9 | k24-slice-signoff-1, slice bench |
+| group interval at full load, all lanes in phase | 768 cycles | 768, `lane_ready` never low | k24-function-1, top bench |
+| single-PRB group after a full group | 768 cycles | 603 (slice), 690 (top) | k24-function-1 |
+| cells synthesized, placed | 60,000 (locked) | 29,846, 31,184 | k24-synth-2, k24-slice-signoff-1 |
+| outline | 53% at the start of placement | 107.136 x 170.64 um (18,281.7 um2), 52.97% | k24-place-2, tests/check_floorplan.tcl |
+| setup at SS, hold at FF, extracted | 0 ps | +41.3 ps, +4.2 ps | k24-slice-signoff-1 |
+| clock insertion and skew at SS | 240 ps, 50 ps | 176.9 ps, 18.9 ps | k24-slice-signoff-1 |
+| SLVT share, hold buffers | 25%, 8% | 1.53%, 1.85% | checks/figures.tcl on k24-slice-route-1 |
+| static drop | 0.5% | 0.31% | k24-slice-signoff-1 |
+
+| die of the top | none yet | 244.512 x 712.8 um (174,288 um2) | k24-top-route-1 |
+| top setup at SS, hold at FF, extracted | 0 ps | +14.1 ps, +5.8 ps | k24-top-signoff-1 |
+| flat setup, hold at FF; boundary hold at SS and FF | 0 ps | +17.7 ps, +4.2 ps; 62.8 ps and 33.1 ps | k24-checks-1, make checks-k24 |
+| tap insertion and spread at SS | 320 ps, 20 ps | 324.1 to 348.9 ps, 24.9 ps (missed) | k24-checks-1 |
+| insertion and skew over both levels at SS | 595 ps, 100 ps | 547.1 ps, 96.4 ps | k24-checks-1 |
+| top drop, own check | 2.5%, 3% with the slices | 1.46% VDD, 1.32% VSS; worst east slice 1.46%; 1.76% and 1.62% with the slices | k24-checks-1 |
+| SLVT flat, flat hold buffers | 25%, 10% | 3.44%, 2.34% | k24-checks-1 |
+
+The derivative slice gives SIGNOFF PASS in run k24-slice-record-1, which wrote its row of runs/signoff.csv with `--record`. The derivative top is not signed off. Its first pass (run k24-top-signoff-1, layout of run k24-top-route-1, flow of commit c4fe27a) gives SIGNOFF FAIL with 27 items passed: ir and lvs fail as release 1.1's top does and are listed as `tool:` rows under `bsc_top_k24` with the same stand-ins, and record fails because the top has no row in runs/signoff.csv yet. Every project check passes on both derivative levels except the clock figures, whose taps spread over 24.9 ps (signoff/pending, k24_tap_spread). Global routing had taken the tree's rule off nine H-tree nets, because on the wider die an M7 strap of each rail lay on the tree's centre column. The top's upright straps now count from release 1.1's die middle, which kept the rule on every net in a trial to global routing (run k24-top-grid-1). That change is for the next pass, which will also write the top's row with `--record`. The derivative's RTL is frozen as release 1.2's with K = 24 (runs/k24_first_pass.rst, section RTL freeze), and its outline is 107.136 x 170.64 um for the slice and 244.512 x 712.8 um for the top. Release 1.1 and 1.2 rebuild with the generalized flow to netlists and DEFs equal to run release-1.2's and GDS without XOR difference (run release-rebuild-1, `make same-build`). Its benches pass on RTL and netlists, every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for release 1.1.
+
 ## Test command and tools
 
     make ci
 
-It runs the model's unit tests, checks that tests/cases/ matches its generator, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through placement, runs `signoff run --early` on the placed slice and on the synthesized top, holds the placed slice to its floorplan and scan targets, and runs release 1.2's function checks (`make ci-eco`: the patched copy, its bench on release 1.1's RTL, the range test's mutants and `--only lock,design,bench,coverage,mutants` of signoff/bsc_top_eco.toml), in about 25 minutes. `make signoff THREADS=8 TOP_THREADS=8` rebuilds both levels from the RTL to GDS, runs the command on each and the project's own checks (`make checks`, checks/checks.mk), and fails if any of them fails. It took 4 h 11 min on 15 cores in run release-1.2, and 3 h 42 min in run release-1.1, before the patched top was part of it. The placer and router give the same layout only at the same thread counts, and the rows of runs/signoff.csv, which the record item compares, come from a run at these two. `make views` writes the hand-off views of both levels, which doc/integration.rst lists with the rest of what the chip needs. The build folder is `build/`.
+It runs release 1.x's checks and the derivative's side by side. Release 1.x's part runs the model's unit tests, checks that tests/cases/ matches its generator, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through placement, runs `signoff run --early` on the placed slice and on the synthesized top, holds the placed slice to its floorplan and scan targets, and runs release 1.2's function checks (`make ci-eco`: the patched copy, its bench on release 1.1's RTL, the range test's mutants and `--only lock,design,bench,coverage,mutants` of signoff/bsc_top_eco.toml). The derivative's part (`make ci-k24`) writes its copy, runs its model tests, its benches on the K = 12 design (`make k24-bench-k12`) and `--only lock,design,bench,coverage,mutants` at both derivative levels, takes its slice through placement with `--early` and holds it to the floorplan check. The whole took 21 minutes in run ci-clean-clone-10.
 
-The flow needs OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy and the klayout module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command, configured by signoff/bsc_slice.toml, signoff/bsc_top.toml and signoff/bsc_top_eco.toml. doc/plan.rst is the specification with the floorplan and clocking, doc/interface.rst the interface manual of release 1.1 (release 1.2's is in the patched copy), doc/design_review.rst the review table, and runs/ the table of runs with a record of each run that decided something.
+`make signoff` rebuilds every level of both lines from the RTL to GDS, runs the command on each and the project's own checks, and fails if any of them fails. `make signoff-release` and `make signoff-k24` build one line alone. Each line keeps all the jobs it runs at once within its own thread budget, 8 for release 1.x and 7 for the derivative, so that the two fit the 15 cores. The placer and router give the same layout only at the same thread counts, and the rows of runs/signoff.csv, which the record item compares, come from runs at fixed counts: release 1.x's slice and top are laid out at 8 threads, the derivative's slice at 4 and its top at 7, and the make targets pin these. Release 1.x alone took 4 h 11 min in run release-1.2, with more threads in use at once than its budget now allows. The two lines have not yet been run side by side through `make signoff`, so its time and the margin to an eight-hour session are not measured. When both lines' top layouts were routed at once (runs release-rebuild-1 and k24-top-route-1), the machine's memory in use reached 42.5 GB of its 48, so the two lines' top routes overlap with little room to spare. `make views` writes the hand-off views of both levels, which doc/integration.rst lists with the rest of what the chip needs. The build folder is `build/`.
+
+The flow needs OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy and the klayout module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command, configured by signoff/bsc_slice.toml, signoff/bsc_top.toml, signoff/bsc_top_eco.toml, and for the derivative signoff/bsc_slice_k24.toml and signoff/bsc_top_k24.toml. doc/plan.rst is the specification with the floorplan and clocking, doc/interface.rst the interface manual of release 1.1 (release 1.2's is in the patched copy), doc/design_review.rst the review table, and runs/ the table of runs with a record of each run that decided something.
 
 ## Releases
 
+- K = 24 derivative, first pass from commit c4fe27a (runs k24-slice-record-1, k24-top-signoff-1, k24-checks-1): RTL frozen, slice signed off, top not signed off (tap spread, and the two `tool:` rows).
 - 1.2, built from commit 36a324a (run release-1.2): the TIMING range test as a metal-only change of release 1.1's top from 15 spine spares, open at the top on the same two `tool:` rows.
 - 1.1, built from commit 42b5aa4 (run release-1.1): spare groups at both levels for metal-only changes, and the top closed with only the two `tool:` rows open.
 - 1.0, commit 9ebf401: the slice signed off; the top built with its clock H-tree, missing setup inside the spine (run closure-5).
