@@ -42,6 +42,9 @@
     "data": [
       "tests/cases"
     ],
+    "defines": {
+      "CASE_FOLDER": "\"tests/cases\""
+    },
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -54,7 +57,9 @@
       "+test=reset +seed=5",
       "+test=minreset +seed=6 +verilator+rand+reset+2",
       "+test=table +seed=7",
-      "+test=patterns +seed=8"
+      "+test=patterns +seed=8",
+      "+test=range",
+      "+test=range_reset +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

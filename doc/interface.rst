@@ -53,7 +53,11 @@ A control packet is a run of lane words with ``lane_control`` high, ended by a w
    16       history clear      CONFIG only
    ======== ================== ===========================================
 
-A TIMING packet gives the frame, subframe, slot and symbol of lane 0's next symbol. Its subframe must be below 10, its slot below 2 and its symbol below 14, and the advance of a value out of those ranges is undefined. A CONFIG packet sets the metric shift and the history shift of lane 0's next symbol and of every later one, until the next CONFIG packet. Its history clear bit applies to lane 0's next symbol only. Where several packets of a type arrive before one symbol start, the fields of the last one are used, and the history clear bit is set if any CONFIG packet among them had it set.
+A TIMING packet gives the frame, subframe, slot and symbol of lane 0's next symbol. A CONFIG packet sets the metric shift and the history shift of lane 0's next symbol and of every later one, until the next CONFIG packet. Its history clear bit applies to lane 0's next symbol only. Where several packets of a type arrive before one symbol start, the fields of the last one are used, and the history clear bit is set if any CONFIG packet among them had it set.
+
+From release 1.2, a TIMING packet whose subframe is 10 or more, whose slot is 2 or more or whose symbol is 14 or more is out of range and is ignored as a whole. It sets no field and does not count as a TIMING packet. The next symbol therefore takes the last in-range TIMING packet before its symbol start, or the previous timing advanced by one symbol if there is none. The frame has no range. Further words of an out-of-range packet are still ignored, and CONFIG packets are not affected.
+
+Release 1.1 loads an out-of-range TIMING packet. An out-of-range field then counts up through its full width (4 bits for the subframe, 6 bits for the slot and symbol) and wraps to 0 without a carry, after which the timing advances normally. A symbol of 15, for example, counts up to 63, wraps to 0 and reaches 13 sixty-two symbols later, and the slot does not advance until then.
 
 Symbol table
 ------------

@@ -4,11 +4,11 @@ import json
 import pathlib
 import sys
 
-K12_SOURCE = pathlib.Path("build/bsc_eco/src/rtl")
+K12_SOURCE = pathlib.Path("rtl")
 OUT = pathlib.Path("build/k24_verify/bench_k12")
 LEVELS = ("slice", "top")
 
-# release 1.2's file for each renamed file of the derivative, and its renames
+# release 1.x's file for each renamed file of the derivative, and its renames
 RENAMED = {
     "bsc_slice_k24.sv": ("bsc_slice.sv", [("module bsc_slice #(", "module bsc_slice_k24 #(", 1)]),
     "bsc_top_k24.sv": ("bsc_top.sv", [
@@ -25,7 +25,7 @@ BuildError = eco_bench.BuildError
 
 
 def k12_copy(design, folder):
-    """release 1.2's RTL under the derivative's module names, in design's file order"""
+    """release 1.x's RTL under the derivative's module names, in design's file order"""
     rtl = []
     for name in design["files"]:
         target = pathlib.Path(name).name
@@ -52,7 +52,7 @@ def bench_level(level, models, jobs):
     except BuildError as error:
         print(f"{level}: error: {error}")
         return False
-    print(f"bsc_{level}_k24 bench on release 1.2's K = 12 RTL")
+    print(f"bsc_{level}_k24 bench on release 1.x's K = 12 RTL")
     verdicts = []
     for plusargs in design["bench"]["plusargs"]:
         name = eco_bench.run_name(plusargs)

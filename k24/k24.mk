@@ -5,12 +5,12 @@ K24_THREADS ?= 4
 
 .PHONY: k24-source
 
-# release 1.2's patched copy with the slice's bench beside it, the two levels
-# renamed, the slice's default raised to K = 24, then the derivative's own
-# patches. its cases come from its own generator into its own folder.
-k24_source_command = ( rm -rf $(k24_src) && mkdir -p $(k24_src)/tb && \
-  ( cd $(eco_src) && cp -r --parents rtl model tb/bsc_top_tb.sv tests/gen_cases.py tests/cases/README.rst doc/interface.rst $(CURDIR)/$(k24_src)/ ) && \
-  cp tb/bsc_slice_tb.sv $(k24_src)/tb/ && \
+# release 1.x's sources, the two levels renamed, the slice's default raised
+# to K = 24, then the derivative's own patches. its cases come from its own
+# generator into its own folder.
+k24_copied = $(wildcard rtl/*.sv) $(wildcard model/*.py) tb/bsc_slice_tb.sv tb/bsc_top_tb.sv tests/gen_cases.py tests/cases/README.rst doc/interface.rst
+k24_source_command = ( rm -rf $(k24_src) && mkdir -p $(k24_src) && \
+  cp --parents $(k24_copied) $(k24_src)/ && \
   cd $(k24_src) && \
   mv rtl/bsc_slice.sv rtl/bsc_slice_k24.sv && \
   mv rtl/bsc_top.sv rtl/bsc_top_k24.sv && \
@@ -33,8 +33,8 @@ k24_source_command = ( rm -rf $(k24_src) && mkdir -p $(k24_src)/tb && \
   find . -type f | sort | xargs sha256sum > $(CURDIR)/$(k24_out)/source.sha256sums )
 
 k24-source: OUT = $(k24_out)
-k24-source: eco-source
-	$(call stage,$(k24_out)/source.sha256sums,$(eco_out)/source.sha256sums tb/bsc_slice_tb.sv $(k24_patches) k24/k24.mk,$(k24_out)/source.log,$(k24_source_command))
+k24-source:
+	$(call stage,$(k24_out)/source.sha256sums,$(k24_copied) $(k24_patches) k24/k24.mk,$(k24_out)/source.log,$(k24_source_command))
 	@grep -c 'tests/cases/.*\.hex' $(k24_out)/source.sha256sums | sed 's/^/case files: /'
 
 # the derivative slice's setup and stage files source release 1.1's

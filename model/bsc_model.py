@@ -38,8 +38,11 @@ class Timing:
     slot: int = 0
     symbol: int = 0
 
+    def in_range(self):
+        return self.subframe < SUBFRAMES_PER_FRAME and self.slot < SLOTS_PER_SUBFRAME and self.symbol < SYMBOLS_PER_SLOT
+
     def advanced(self):
-        if self.subframe >= SUBFRAMES_PER_FRAME or self.slot >= SLOTS_PER_SUBFRAME or self.symbol >= SYMBOLS_PER_SLOT:
+        if not self.in_range():
             raise ValueError(f"{self} has no defined successor")
         frame, subframe, slot, symbol = self.frame, self.subframe, self.slot, self.symbol + 1
         if symbol == SYMBOLS_PER_SLOT:
@@ -234,7 +237,9 @@ class ControlDecode:
         if self.first_word:
             kind = field(data, 56, 8)
             if kind == TIMING:
-                self.timing = Timing(field(data, 16, 8), field(data, 12, 4), field(data, 6, 6), field(data, 0, 6))
+                timing = Timing(field(data, 16, 8), field(data, 12, 4), field(data, 6, 6), field(data, 0, 6))
+                if timing.in_range():
+                    self.timing = timing
             elif kind == CONFIG:
                 self.metric_shift = field(data, 0, 5)
                 self.history_shift = field(data, 8, 4)

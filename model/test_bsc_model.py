@@ -29,6 +29,10 @@ def mask_of(beams):
     return sum(1 << beam for beam in beams)
 
 
+def timing_word(frame, subframe, slot, symbol):
+    return model.TIMING << 56 | frame << 16 | subframe << 12 | slot << 6 | symbol
+
+
 class Compression(unittest.TestCase):
     def test_exponent_steps(self):
         cases = [
@@ -142,6 +146,44 @@ class TimingAdvance(unittest.TestCase):
         decode = model.ControlDecode()
         decode.word(0x0100_0000_0003_7045, True)
         self.assertEqual(decode.symbol_start().timing, Timing(3, 7, 1, 5))
+
+    def test_last_values_in_range(self):
+        for timing in (Timing(255, 9, 0, 0), Timing(0, 0, 1, 0), Timing(0, 0, 0, 13), Timing(7, 9, 1, 13)):
+            with self.subTest(timing=timing):
+                decode = model.ControlDecode()
+                decode.word(timing_word(timing.frame, timing.subframe, timing.slot, timing.symbol), True)
+                self.assertEqual(decode.symbol_start().timing, timing)
+
+    def test_out_of_range_packet_ignored(self):
+        for fields in ((7, 10, 0, 0), (7, 0, 2, 0), (7, 0, 0, 14), (7, 15, 63, 63)):
+            with self.subTest(fields=fields):
+                decode = model.ControlDecode()
+                decode.word(timing_word(*fields), True)
+                self.assertEqual(decode.symbol_start().timing, Timing(0, 0, 0, 0))
+                decode.word(timing_word(*fields), True)
+                self.assertEqual(decode.symbol_start().timing, Timing(0, 0, 0, 1))
+
+    def test_last_in_range_packet_counts(self):
+        decode = model.ControlDecode()
+        decode.word(timing_word(8, 3, 1, 5), True)
+        decode.word(timing_word(9, 3, 1, 14), True)
+        self.assertEqual(decode.symbol_start().timing, Timing(8, 3, 1, 5))
+        decode.word(timing_word(10, 3, 2, 5), True)
+        decode.word(timing_word(11, 4, 0, 7), True)
+        self.assertEqual(decode.symbol_start().timing, Timing(11, 4, 0, 7))
+
+    def test_out_of_range_packet_with_config(self):
+        decode = model.ControlDecode()
+        decode.word(timing_word(12, 5, 1, 2), True)
+        decode.word(0x0200_0000_0000_0412, True)
+        decode.word(timing_word(13, 15, 1, 2), True)
+        self.assertEqual(decode.symbol_start(), Settings(Timing(12, 5, 1, 2), 18, 4, False))
+
+    def test_out_of_range_packet_of_two_words(self):
+        decode = model.ControlDecode()
+        decode.word(timing_word(20, 11, 0, 0), False)
+        decode.word(timing_word(21, 1, 1, 1), True)
+        self.assertEqual(decode.symbol_start().timing, Timing(0, 0, 0, 0))
 
 
 class Rank(unittest.TestCase):

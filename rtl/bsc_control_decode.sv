@@ -24,12 +24,14 @@ module bsc_control_decode (
 
   logic       first_word;
   logic [7:0] packet_type;
+  logic       in_range;
   logic       timing_packet;
   logic       config_packet;
 
   assign first_word = control_valid && !packet_open;
   assign packet_type = control_word[63:56];
-  assign timing_packet = first_word && packet_type == TYPE_TIMING;
+  assign in_range = control_word[15:12] < 4'd10 && control_word[11:6] < 6'd2 && control_word[5:0] < 6'd14;
+  assign timing_packet = first_word && packet_type == TYPE_TIMING && in_range;
   assign config_packet = first_word && packet_type == TYPE_CONFIG;
 
   // timing advanced by one symbol

@@ -91,8 +91,10 @@ module bsc_lane_pipe #(
   logic [5:0] group_index;
   logic [8:0] next_group;
   logic       short_group;
+  logic       head_short;
 
   assign next_group = {group_index + 6'd1, 3'(LANE)};
+  assign head_short = short_group && !head_start;
 
   always_ff @(posedge clk) begin
     if (!north_rst_n) begin
@@ -103,6 +105,7 @@ module bsc_lane_pipe #(
       if (head_start) begin
         started <= 1'b1;
         group_index <= 6'd0;
+        short_group <= 1'b0;
       end else if (head_last) begin
         group_index <= group_index + 6'd1;
         short_group <= next_group == 9'd136 || next_group == 9'd273;
@@ -153,7 +156,7 @@ module bsc_lane_pipe #(
   // lane 7's port ready two rows long with 14.9 ps of slack (run closure-9),
   // and a pair on every row would take the spine past its four scan chains.
   if (ROW == 0) begin : g_near
-    assign port_input = {head_start, short_group, head_last, head_data};
+    assign port_input = {head_start, head_short, head_last, head_data};
     assign port_input_valid = pass;
     assign advance = port_ready;
   end else begin : g_far
@@ -167,7 +170,7 @@ module bsc_lane_pipe #(
       logic        stage_next_ready;
 
       if (row == 0) begin : g_first
-        assign stage_input = {head_start, short_group, head_last, head_data};
+        assign stage_input = {head_start, head_short, head_last, head_data};
         assign stage_input_valid = pass;
       end else begin : g_next
         assign stage_input = row_word[row-1];

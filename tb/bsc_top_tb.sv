@@ -14,6 +14,7 @@ module bsc_top_tb;
   localparam int DRAIN_CYCLES = 300;
   localparam int GROUP_CYCLES = 768;
   localparam int LONG_STALL = 3500;
+  localparam int EARLY_END_HOLD = 16;
 
   logic         clk;
   logic         rst_n;
@@ -218,6 +219,17 @@ module bsc_top_tb;
   int symbol_item [8];
   int symbol_words [8];
 
+  bit early_end [8];
+  bit early_end_done [8];
+  int early_end_item [8];
+  int early_end_section [8];
+  int early_end_word [8];
+  int early_end_length [8];
+  int early_end_held [8];
+  int early_end_count [8];
+  int early_end_deadline [8];
+  logic [63:0] early_end_header [8];
+
   bit held_valid;
   logic [127:0] held_data;
   logic [2:0] held_slice;
@@ -265,7 +277,7 @@ module bsc_top_tb;
     bit ended;
     for (int i = 0; i < RECORD_DEPTH; i++)
       records[i] = '0;
-    $readmemh({"tests/cases/top_", case_name, "_stim.hex"}, records);
+    $readmemh({`CASE_FOLDER, "/top_", case_name, "_stim.hex"}, records);
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < 8; i++)
         item_count[p][i] = 0;
@@ -302,7 +314,7 @@ module bsc_top_tb;
     bit ended;
     for (int i = 0; i < EXPECT_DEPTH; i++)
       expected[i] = '0;
-    $readmemh({"tests/cases/top_", case_name, "_expect.hex"}, expected);
+    $readmemh({`CASE_FOLDER, "/top_", case_name, "_expect.hex"}, expected);
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < 8; i++) begin
         expect_count[p][i] = 0;
@@ -371,6 +383,86 @@ module bsc_top_tb;
       if (expect_position[0][i] < symbol_words[i])
         fail($sformatf("slice %0d sent %0d of the %0d words of its first symbol while lane 0 was stalled", i,
                        expect_position[0][i], symbol_words[i]));
+    end
+  endtask
+
+  // lanes whose first symbol ends where group 136 or 273 would come next
+
+  task automatic plan_early_end(input bit required);
+    int starts;
+    int groups;
+    int sections;
+    int entry;
+    int next_group;
+    bit any_lane;
+    any_lane = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      starts = 0;
+      groups = 0;
+      early_end_item[i] = -1;
+      for (int k = 0; k < item_count[0][i] && early_end_item[i] < 0; k++) begin
+        entry = item_list[0][i][k];
+        if (records[entry][127:124] == 2 && records[entry][113]) begin
+          starts++;
+          if (starts == 2)
+            early_end_item[i] = k;
+        end
+        if (records[entry][127:124] == 2 && early_end_item[i] < 0)
+          groups++;
+      end
+      next_group = 8 * groups + i;
+      early_end[i] = early_end_item[i] >= 0 && (next_group == 136 || next_group == 273);
+      if (early_end[i]) begin
+        any_lane = 1'b1;
+        early_end_section[i] = groups;
+        sections = 0;
+        early_end_word[i] = 0;
+        while (sections < groups && early_end_word[i] < expect_count[0][i]) begin
+          if (expected[expect_list[0][i][early_end_word[i]]][64])
+            sections++;
+          early_end_word[i]++;
+        end
+        early_end_length[i] = 0;
+        for (int p = early_end_word[i]; p < expect_count[0][i] && early_end_length[i] == 0; p++)
+          if (expected[expect_list[0][i][p]][64])
+            early_end_length[i] = p - early_end_word[i] + 1;
+        if (early_end_length[i] == 0)
+          fail($sformatf("expected file of case %s has no section %0d for slice %0d", case_name, groups, i));
+      end
+    end
+    if (required && !any_lane)
+      fail({"case ", case_name, " has no lane whose first symbol ends before group 136 or 273"});
+  endtask
+
+  function automatic bit early_end_group(input int i);
+    return early_end[i] && phase == 0 && lane_junk[i] == 0 && lane_item[i] == early_end_item[i];
+  endfunction
+
+  // first section of the second symbol against the model's header and length
+  task automatic watch_early_end(input int slice, input int count);
+    logic [63:0] header;
+    if (!early_end[slice] || expect_phase != 0 || early_end_done[slice])
+      return;
+    if (egress_first && sections_seen[0][slice] == early_end_section[slice]) begin
+      header = expected[expect_list[0][slice][early_end_word[slice]]][63:0];
+      early_end_header[slice] = egress_data[127:64];
+      early_end_count[slice] = 0;
+      if (early_end_header[slice] != header)
+        fail($sformatf("slice %0d opened its second symbol with header %016h (group %0d, PRB count %0d), expected %016h",
+                       slice, early_end_header[slice], early_end_header[slice][39:31], early_end_header[slice][20:19],
+                       header));
+    end
+    if (early_end_count[slice] < 0)
+      return;
+    early_end_count[slice] += count;
+    if (egress_last) begin
+      early_end_done[slice] = 1'b1;
+      early_end_deadline[slice] = -1;
+      $display("slice %0d: first section of the second symbol ended at cycle %0d, header %016h, %0d words", slice, cycle,
+               early_end_header[slice], early_end_count[slice]);
+      if (early_end_count[slice] != early_end_length[slice])
+        fail($sformatf("slice %0d sent %0d words in the first section of its second symbol, expected %0d", slice,
+                       early_end_count[slice], early_end_length[slice]));
     end
   endtask
 
@@ -491,6 +583,8 @@ module bsc_top_tb;
     lane_samples[i]++;
     lane_word[i]++;
     if (lane_word[i] == int'(record[111:96])) begin
+      if (early_end_group(i) && !early_end_done[i])
+        early_end_deadline[i] = cycle + GROUP_CYCLES;
       lane_word[i] = 0;
       lane_item[i]++;
       lane_groups[i]++;
@@ -507,7 +601,17 @@ module bsc_top_tb;
 
   task automatic accept_lanes();
     for (int i = 0; i < 8; i++) begin
+      if (lane_offering[i] && !lane_ready[i] && early_end_group(i)) begin
+        early_end_held[i]++;
+        if (early_end_held[i] > EARLY_END_HOLD) begin
+          fail($sformatf("lane_ready[%0d] low for %0d cycles at word %0d of the first group of the lane's second symbol", i,
+                         early_end_held[i], lane_word[i]));
+          show_progress();
+          finish_run();
+        end
+      end
       if (lane_offering[i] && lane_ready[i]) begin
+        early_end_held[i] = 0;
         lane_offering[i] = 1'b0;
         accept_word(i);
       end
@@ -563,6 +667,7 @@ module bsc_top_tb;
       fail($sformatf("slice %0d beat has keep %b", slice, egress_keep));
       return;
     end
+    watch_early_end(slice, count);
     for (int k = 0; k < count; k++) begin
       word = (k == 0) ? egress_data[127:64] : egress_data[63:0];
       index = expect_position[expect_phase][slice];
@@ -665,7 +770,7 @@ module bsc_top_tb;
   task automatic release_reset();
     int cut_sections;
     rst_n <= 1'b1;
-    if (test_name == "reset" && mid_reset_edge < 0) begin
+    if ((test_name == "reset" || test_name == "range_reset") && mid_reset_edge < 0) begin
       cut_sections = 0;
       for (int i = 0; i < 8; i++) begin
         if (section_open[i])
@@ -715,6 +820,18 @@ module bsc_top_tb;
         for (int i = 0; i < 8; i++)
           if (expect_position[final_phase][i] != expect_count[final_phase][i])
             complete_edge = -1;
+      end
+
+      for (int i = 0; i < 8; i++) begin
+        if (early_end_deadline[i] >= 0 && cycle > early_end_deadline[i]) begin
+          fail($sformatf("slice %0d had not ended the first section of its second symbol %0d cycles after its last word",
+                         i, GROUP_CYCLES));
+          early_end_deadline[i] = -1;
+          show_progress();
+          finish_run();
+        end
+        if (early_end[i] && complete_edge == cycle && !early_end_done[i])
+          fail($sformatf("slice %0d: the first section of the second symbol was not seen", i));
       end
 
       if (test_name == "workload" && complete_edge == cycle && group_cycles > GROUP_CYCLES)
@@ -790,6 +907,16 @@ module bsc_top_tb;
       pending_re_value[i] = '0;
       symbol_item[i] = -1;
       symbol_words[i] = 0;
+      early_end[i] = 1'b0;
+      early_end_done[i] = 1'b0;
+      early_end_item[i] = -1;
+      early_end_section[i] = 0;
+      early_end_word[i] = 0;
+      early_end_length[i] = 0;
+      early_end_held[i] = 0;
+      early_end_count[i] = -1;
+      early_end_deadline[i] = -1;
+      early_end_header[i] = '0;
     end
 
     rst_n = 1'b0;
@@ -854,6 +981,16 @@ module bsc_top_tb;
         final_phase = 1;
         cycle_limit = 20000;
       end
+      "range": begin
+        case_name = "range";
+        cycle_limit = 45000;
+      end
+      "range_reset": begin
+        case_name = "range_reset";
+        egress_mode = READY_LIGHT;
+        final_phase = 1;
+        cycle_limit = 20000;
+      end
       "minreset": begin
         case_name = "traffic";
         egress_mode = READY_RANDOM;
@@ -878,11 +1015,12 @@ module bsc_top_tb;
       stall_word = draw(plan_random, 1, 1600);
       plan_symbol_check();
     end
+    plan_early_end(test_name == "range");
     if (test_name == "table") begin
       late_lane = draw(plan_random, 1, 7);
       lane_offset[late_lane] = 5 * GROUP_CYCLES + draw(plan_random, 100, 500);
     end
-    if (test_name == "reset") begin
+    if (test_name == "reset" || test_name == "range_reset") begin
       for (int i = 1; i < 8; i++)
         lane_offset[i] = draw(plan_random, 16, 1200);
       for (int i = 1; i < 8; i++)

@@ -196,11 +196,12 @@ class TopCase(Case):
             self.records[self.phase][lane].append(record(CONTROL, self.phase, lane, int(last), data=data))
             self.inputs[self.phase][lane].append(model.LaneWord(data, last, control=True))
 
-    def group(self, lane, j, pattern):
+    def group(self, lane, j, pattern, seed=None):
         g = 8 * j + lane
         short = g in model.SHORT_GROUPS
         length = model.SHORT_WORDS if short else model.FULL_WORDS
-        seed = self.next_seed()
+        if seed is None:
+            seed = self.next_seed()
         flags = pattern << 4
         if short:
             flags |= SHORT
@@ -353,9 +354,66 @@ def top_cases():
     yield case
 
 
+# the first sample of lane 0's symbol start reaches the decode as a control
+# word would, so its bits 15:0 are made to read as one field out of range
+def out_of_range_seed(case, field):
+    while True:
+        seed = case.next_seed()
+        bits = expand(seed, 1, RANDOM)[0]
+        timing = Timing(0, model.field(bits, 12, 4), model.field(bits, 6, 6), model.field(bits, 0, 6))
+        fields = {
+            "subframe": timing.subframe >= model.SUBFRAMES_PER_FRAME,
+            "slot": timing.slot >= model.SLOTS_PER_SUBFRAME,
+            "symbol": timing.symbol >= model.SYMBOLS_PER_SLOT,
+        }
+        if [name for name, out in fields.items() if out] == [field]:
+            return seed
+
+
+def range_symbol(case, packets, field, groups=1, ends=None):
+    ends = ends or {}
+    for words in packets:
+        case.control(0, words)
+    for lane in range(model.LANES):
+        for j in range(ends.get(lane, groups)):
+            seed = out_of_range_seed(case, field) if lane == 0 and j == 0 else None
+            case.group(lane, j, RANDOM, seed)
+
+
+def range_cases():
+    # lanes 0 and 1 end their first symbol where group 136 or 273 would come next
+    case = TopCase("range")
+    ends = {g % model.LANES: g // model.LANES for g in model.SHORT_GROUPS}
+    range_symbol(case, [[timing_word(7, 10, 0, 0)]], "subframe", ends=ends)
+    range_symbol(case, [[timing_word(1, 9, 0, 0)]], "slot")
+    range_symbol(case, [[timing_word(2, 10, 0, 0)]], "symbol")
+    range_symbol(case, [[timing_word(3, 0, 1, 0)]], "subframe")
+    range_symbol(case, [[timing_word(4, 0, 2, 0)]], "slot")
+    range_symbol(case, [[timing_word(5, 0, 0, 13)]], "symbol")
+    range_symbol(case, [[timing_word(6, 0, 0, 14)]], "subframe")
+    range_symbol(case, [[timing_word(8, 3, 1, 5)], [timing_word(9, 3, 1, 14)]], "slot")
+    range_symbol(case, [[timing_word(10, 3, 2, 5)], [timing_word(11, 4, 0, 7)]], "symbol")
+    range_symbol(case, [[timing_word(12, 5, 1, 2)], [config_word(18, 4)], [timing_word(13, 15, 1, 2)]], "subframe")
+    range_symbol(case, [[timing_word(14, 12, 3, 20)], [config_word(17, 1, True)], [timing_word(255, 9, 1, 13)]], "slot")
+    range_symbol(case, [[timing_word(20, 11, 0, 0), timing_word(21, 1, 1, 1)]], "symbol")
+    yield case
+
+    case = TopCase("range_reset")
+    case.control(0, [config_word(19, 9)])
+    case.control(0, [timing_word(100, 4, 1, 13)])
+    case.symbol(3)
+    case.symbol(3)
+    case.reset()
+    range_symbol(case, [[timing_word(9, 12, 0, 3)], [config_word(21, 3)], [timing_word(10, 2, 2, 12)]], "subframe", 2)
+    range_symbol(case, [], "slot", 2)
+    range_symbol(case, [[timing_word(9, 2, 0, 12)]], "symbol", 2)
+    range_symbol(case, [], "subframe", 2)
+    yield case
+
+
 def write_all(folder):
     paths = []
-    for cases in (slice_cases(), top_cases()):
+    for cases in (slice_cases(), top_cases(), range_cases()):
         for case in cases:
             paths += case.write(folder)
     return paths
