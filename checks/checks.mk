@@ -38,13 +38,13 @@ check_flat = $(check_flat_names)FLAT_TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/fin
   FLAT_TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_SLICE_SPEF=$(CHECK_SLICE_SIGNOFF)/parasitics/$$corner.spef
 endif
 
-.PHONY: checks checks-layout checks-signoff scan-shift scan-shift-slice scan-shift-top xprop xprop-rtl xprop-netlist \
+.PHONY: checks checks-layout checks-signoff scan-shift scan-shift-slice scan-shift-top scan-func xprop xprop-rtl xprop-netlist \
   figures figures-slice figures-top flat-timing clock-figures spine-paths check-estimate top-ir wells \
   spares spares-bad spares-used-bad
 
 # the checks of the layout alone, and those that read the command's netlists,
 # parasitics and power
-checks_layout = scan-shift-slice scan-shift-top xprop-rtl xprop-netlist figures-slice figures-top wells spares
+checks_layout = scan-shift-slice scan-shift-top scan-func xprop-rtl xprop-netlist figures-slice figures-top wells spares
 checks_signoff = flat-timing clock-figures spine-paths top-ir
 
 # every check of a list runs, then the failed ones are named
@@ -55,11 +55,8 @@ define check_list
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed: $(1)"
 endef
 
-# release 1.1's checks, then those of the patched top
 checks:
-	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-list \
-	  CHECK_LIST="$(checks_layout) $(checks_signoff)" || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-eco || status=1; exit $$status
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-list CHECK_LIST="$(checks_layout) $(checks_signoff)"
 
 checks-layout:
 	$(call check_list,$(checks_layout))
@@ -82,6 +79,15 @@ scan-shift-top:
 	CHECK_DB=$(CHECK_TOP_DB) CHECK_NETLIST=$(CHECK_OUT)/scan_top/$(CHECK_TOP_NAME).v $(CHECK_OPENROAD) checks/write_netlist.tcl >> $(CHECK_OUT)/scan_top/netlist.log
 	python3 -B checks/scan_shift.py --top $(CHECK_TOP_NAME) --netlist $(CHECK_OUT)/scan_top/$(CHECK_TOP_NAME).v \
 	  --netlist $(CHECK_OUT)/scan_top/$(CHECK_SLICE_NAME).v --out $(CHECK_OUT)/scan_top --threads $(CHECK_THREADS)
+
+# every scan_out bit of the top's layout netlist constant in func while
+# scan_in toggles, with the slices' outputs and every other input unknown
+scan-func:
+	@mkdir -p $(CHECK_OUT)/scan_func
+	CHECK_DB=$(CHECK_TOP_DB) CHECK_NETLIST=$(CHECK_OUT)/scan_func/$(CHECK_TOP_NAME).v $(CHECK_OPENROAD) checks/write_netlist.tcl \
+	  > $(CHECK_OUT)/scan_func/netlist.log
+	python3 -B checks/scan_func.py --top $(CHECK_TOP_NAME) --netlist $(CHECK_OUT)/scan_func/$(CHECK_TOP_NAME).v \
+	  --block $(CHECK_SLICE_SYNTH) --out $(CHECK_OUT)/scan_func
 
 xprop: xprop-rtl xprop-netlist
 
@@ -240,36 +246,10 @@ xprop-top-layout:
 	python3 -B checks/xprop.py --level $(CHECK_TOP_NAME) --netlist $(CHECK_OUT)/xprop_top_layout/physical.v \
 	  --netlist $(CHECK_OUT)/xprop_top_layout/$(CHECK_TOP_NAME).v --netlist $(CHECK_SLICE_SYNTH) --out $(CHECK_OUT)/xprop_top_layout
 
-# release 1.2: every check that reads the top, on the patched top, in a
-# folder of its own; its spares count those of the connection table as used
-ECO_CHECK_OUT ?= build/checks_eco
-eco_check_vars = CHECK_OUT=$(ECO_CHECK_OUT) CHECK_TOP_DB=build/bsc_eco/6_final.odb \
-  CHECK_SLICE_DB=build/bsc_slice/6_final.odb CHECK_SLICE_SYNTH=build/bsc_slice/1_synth.v \
-  CHECK_TOP_SIGNOFF=build/signoff/bsc_top_eco CHECK_SLICE_SIGNOFF=build/signoff/bsc_slice \
-  CHECK_TOP_DEF=build/bsc_eco/6_final.def CHECK_TOP_GDS=build/bsc_eco/6_final.gds CHECK_TOP_SPARES_USED=eco/patch.tsv
-checks_eco_layout = scan-shift-top xprop-top-layout figures-top wells spares spares-used-bad
-checks_eco_signoff = flat-timing clock-figures spine-paths top-ir patch-windows
-
-# drc windows of the patched top's sign-off samples that hold the patch's
-# wires; ECO_DRC may name the drc folders of further seeds too
-ECO_DRC ?= build/signoff/bsc_top_eco/drc
-patch-windows:
-	$(PYTHON_EXE) checks/patch_windows.py --def build/bsc_eco/6_final.def --nets build/bsc_eco/1_patch_nets.tsv $(ECO_DRC)
-
-.PHONY: xprop-top-layout check-list checks-eco checks-eco-layout checks-eco-signoff patch-windows
+.PHONY: xprop-top-layout check-list
 
 check-list:
 	$(call check_list,$(CHECK_LIST))
-
-checks-eco:
-	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-eco-layout || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-eco-signoff || status=1; exit $$status
-
-checks-eco-layout:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-list CHECK_LIST="$(checks_eco_layout)" $(eco_check_vars)
-
-checks-eco-signoff:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-list CHECK_LIST="$(checks_eco_signoff)" $(eco_check_vars)
 
 # release 1.x's netlists, DEFs and layouts against those of another build, as
 # make same-build REFERENCE=/path/to/that/build

@@ -65,12 +65,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set source [[$inst findITerm QN] getNet]
   }
 
+  # the port is held low in func as the rtl holds the slices' ports: the
+  # chain's end reaches it through an and with scan_en
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$port]
+  lassign [[lindex $strip end 0] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set gated [odb::dbNet_create $block scan_out_gated_$port]
+  [$gate findITerm Y] connect $gated
+
   # the rtl ties the port low until the chain is stitched, through a buffer
   # that keeps the port's name, so the cells are removed back to the tie
   set output [$block findBTerm "scan_out\[$port\]"]
   set net [$output getNet]
   $output disconnect
-  $output connect $source
+  $output connect $gated
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
     set iterm [lindex [$net getITerms] 0]
     if {![$iterm isOutputSignal]} break

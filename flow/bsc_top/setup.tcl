@@ -69,6 +69,7 @@ set first_scan_chain 32
 set scan_enable_fanout 16
 set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L
 set signal_layers M2-M7
 # the h-tree stays on m6 and m7. with m4 and m5 allowed, global routing moved
 # the trunk down and the taps arrived 35 ps later, past the 320 ps budget.
