@@ -90,12 +90,11 @@ early: place
 	signoff run signoff/$(BLOCK).toml --early $(OUT)/3_place.odb
 
 # release 1.x's checks and the derivative's side by side, at THREADS and
-# K24_CI_THREADS threads, on one copy of release 1.2's sources
+# K24_CI_THREADS threads
 K24_CI_THREADS ?= 6
 .PHONY: ci-release ci-k24
 ci:
 	@mkdir -p build/ci
-	@$(MAKE) eco-source
 	@status=0; \
 	$(MAKE) ci-k24 K24_THREADS=$(K24_CI_THREADS) > build/ci/k24.log 2>&1 & k24=$$!; \
 	$(MAKE) ci-release || status=1; \
@@ -103,10 +102,10 @@ ci:
 	cat build/ci/k24.log; \
 	exit $$status
 
-# model tests, the vectors against their generator, the function checks of both levels, the slice flow through
-# placement and its early sign-off, the top's early sign-off on its netlist,
-# the floorplan check, and the function checks of release 1.2's change; the
-# first failure stops it
+# model tests, the vectors against their generator, the function checks of
+# both levels, the slice flow through placement and its early sign-off, the
+# top's early sign-off on its netlist and the floorplan check; the first
+# failure stops it
 ci-release:
 	python3 -m unittest discover -s model
 	python3 tests/gen_cases.py --check
@@ -117,27 +116,27 @@ ci-release:
 	$(MAKE) top-synth
 	signoff run signoff/bsc_top.toml -j $(THREADS) --early build/bsc_top/1_synth.v --out build/ci/top-early
 	$(OPENROAD) -exit -no_init tests/check_floorplan.tcl
-	$(MAKE) ci-eco
 
 # the derivative's function checks, its slice through placement with the
-# early sign-off and the floorplan check
+# early sign-off and the floorplan check, and the top's early sign-off on its
+# netlist
 ci-k24:
 	$(MAKE) ci-k24-function
 	$(MAKE) place BLOCK=bsc_slice_k24 OUT=build/bsc_slice_k24 THREADS=$(K24_THREADS)
 	signoff run signoff/bsc_slice_k24.toml -j $(K24_THREADS) --early build/bsc_slice_k24/3_place.odb --out build/ci/k24-slice-early
 	BLOCK=bsc_slice_k24 OUT=build/bsc_slice_k24 $(OPENROAD) -exit -no_init tests/check_floorplan.tcl
+	$(MAKE) top-synth TOP_LINE=k24
+	signoff run signoff/bsc_top_k24.toml -j $(K24_THREADS) --early build/bsc_top_k24/1_synth.v --out build/ci/k24-top-early
 
 test: ci
 
 # every level of both lines from the RTL to GDS, the command on each, then the
-# project's own checks. release 1.x (slice, frozen top, patched top) and the
-# derivative run side by side, each within its own thread budget: the jobs
-# that a line runs at once never ask for more threads than its budget. both
-# read release 1.2's copy, which is written once before they start.
+# project's own checks. release 1.x and the derivative run side by side, each
+# within its own thread budget: the jobs that a line runs at once never ask
+# for more threads than its budget.
 .PHONY: signoff signoff-release signoff-k24
 signoff:
 	@mkdir -p build/logs
-	@$(MAKE) eco-source
 	@status=0; \
 	$(MAKE) signoff-release > build/logs/signoff_release.log 2>&1 & release=$$!; \
 	$(MAKE) signoff-k24 > build/logs/signoff_k24.log 2>&1 & k24=$$!; \
@@ -148,8 +147,8 @@ signoff:
 	exit $$status
 
 # release 1.x within RELEASE_THREADS. its layouts take the thread counts that
-# its recorded rows were made at. the two slice-level and top-level runs of
-# the command share the budget, as do the patched top's run and the checks.
+# its recorded rows were made at. the slice-level and top-level runs of the
+# command share the budget.
 RELEASE_THREADS ?= 8
 release_layout = THREADS=8 TOP_THREADS=8
 release_split = $(shell echo $$(( $(RELEASE_THREADS) / 2 )))
@@ -158,20 +157,13 @@ signoff-release:
 	@mkdir -p build/logs
 	@status=0; \
 	$(MAKE) gds $(release_layout) || exit 1; \
-	$(MAKE) eco-synth > build/logs/eco_synth.log 2>&1 || { cat build/logs/eco_synth.log; exit 1; }; \
 	$(MAKE) top-gds $(release_layout) || exit 1; \
 	signoff run signoff/bsc_slice.toml -j $(release_split) > build/logs/signoff_bsc_slice.log 2>&1 & slice=$$!; \
 	signoff run signoff/bsc_top.toml -j $(release_split) > build/logs/signoff_bsc_top.log 2>&1 & top=$$!; \
 	wait $$slice || status=1; \
 	wait $$top || status=1; \
 	cat build/logs/signoff_bsc_slice.log build/logs/signoff_bsc_top.log; \
-	if ! $(MAKE) eco-layout $(release_layout); then $(MAKE) checks-layout checks-signoff CHECK_THREADS=$(RELEASE_THREADS) $(final_dbs); exit 1; fi; \
-	signoff run signoff/bsc_top_eco.toml -j $(release_split) > build/logs/signoff_bsc_top_eco.log 2>&1 & eco=$$!; \
-	$(MAKE) checks-layout CHECK_THREADS=$(release_split) $(final_dbs) || status=1; \
-	$(MAKE) checks-signoff CHECK_THREADS=$(release_split) $(final_dbs) || status=1; \
-	wait $$eco || status=1; \
-	cat build/logs/signoff_bsc_top_eco.log; \
-	$(MAKE) checks-eco CHECK_THREADS=$(RELEASE_THREADS) || status=1; \
+	$(MAKE) checks CHECK_THREADS=$(RELEASE_THREADS) $(final_dbs) || status=1; \
 	exit $$status
 
 # the derivative within K24_BUDGET. its slice is laid out at 4 threads and
@@ -203,30 +195,13 @@ slice_spef_out = $(if $(VIEWS_OUT),$(VIEWS_OUT),build/bsc_slice)
 
 # the kit has one set of extraction rules, so each corner's SPEF is the
 # final stage's extraction
-views: gds slice-views top-gds top-views eco-views
+views: gds slice-views top-gds top-views
 	@mkdir -p $(slice_spef_out)
 	for corner in SS TT FF; do cp build/bsc_slice/6_final.spef $(slice_spef_out)/bsc_slice_$$corner.spef || exit 1; done
-
-# release 1.2's patched top: Liberty at each corner, mode SDCs and SPEF. Its
-# pins are release 1.1's, so the LEF that the same script writes must equal
-# the frozen top's.
-eco_views_out = $(if $(VIEWS_OUT),$(VIEWS_OUT)/release_1_2,build/bsc_eco/views)
-eco_views_run = TOP_BUILD=build/bsc_eco VIEWS_OUT=$(eco_views_out) THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
-.PHONY: eco-views
-eco-views: eco-layout top-views
-	@mkdir -p $(eco_views_out)
-	$(call stage,$(eco_views_out)/bsc_top.lef,build/bsc_eco/6_final.odb build/bsc_eco/6_final.spef $(slice_views) \
-	  flow/bsc_top/top_views.tcl $(top_common) $(top_sdc),$(eco_views_out)/top_views.log,( \
-	  for corner in SS TT FF; do CORNER=$$corner $(eco_views_run) flow/bsc_top/top_views.tcl || exit 1; done; \
-	  for mode in func shift; do MODE=$$mode $(eco_views_run) flow/bsc_top/top_views.tcl || exit 1; done; \
-	  for corner in SS TT FF; do cp build/bsc_eco/6_final.spef $(eco_views_out)/bsc_top_$$corner.spef || exit 1; done; \
-	  cmp $(top_views_out)/bsc_top.lef $(eco_views_out)/bsc_top.lef ))
 
 clean:
 	rm -rf $(OUT)
 
 -include flow/bsc_top/bsc_top.mk
 -include checks/checks.mk
--include flow/bsc_eco/bsc_eco.mk
--include eco/eco.mk
 -include k24/k24.mk

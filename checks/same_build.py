@@ -8,7 +8,6 @@ import sys
 TEXT_FILES = {
     "bsc_slice": ["1_synth.v", "6_final.def", "6_final.v"],
     "bsc_top": ["1_synth.v", "6_final.def", "6_final.v"],
-    "bsc_eco": ["1_patch.def", "6_final.def", "6_final.v"],
 }
 LAYOUT = "6_final.gds"
 
