@@ -30,7 +30,7 @@ A group is two PRBs of one carrier in one symbol. Its REs are sent in order, RE 
 
 The 274 groups of a symbol are numbered ``g`` from 0 to 273. Groups 0 to 136 belong to carrier 0 and 137 to 273 to carrier 1, and group ``g`` covers the PRBs from ``2g`` (carrier 0) or ``2(g - 137)`` (carrier 1). Groups 136 and 273 are the single-PRB groups. Group ``g`` travels on lane ``g mod 8``, so lane ``i`` carries groups ``i, i+8, i+16`` and so on. The position of a group on its lane within the symbol is its group index ``j = g / 8`` (0 to 34).
 
-A symbol on a lane may end after fewer groups than the full count. The block does not count the groups of a symbol. It identifies the single-PRB groups from ``g`` alone, and ``j`` must stay below 35.
+A symbol on a lane may end after fewer groups than the full count. The block does not count the groups of a symbol. It identifies the single-PRB groups from ``g`` alone, and ``g`` must stay below 274 (``j`` below 35 on lanes 0 and 1 and below 34 on the others).
 
 Control packets
 ---------------
@@ -80,7 +80,7 @@ The settings of a symbol are kept in a table of four entries. When lane 0's symb
 
 The timing of a symbol without a TIMING packet is the previous entry's timing advanced by one symbol: the symbol number counts up, and on reaching 14 it returns to 0 and carries into the slot. The slot carries into the subframe on reaching 2, the subframe into the frame on reaching 10, and the frame wraps from 255 to 0. The first symbol after reset without a TIMING packet gets frame, subframe, slot and symbol 0.
 
-Each lane, including lane 0, takes the entries in the same order. A lane's symbol-start word waits in the lane's pipeline until lane 0 has written the entry for that symbol, and is then passed to its slice with that entry on ``cfg_*``. Lane 0's symbol-start word waits while the entry that it would overwrite has not yet been taken by all eight lanes. So no lane runs more than three symbols ahead of another, and every lane must see every symbol start.
+Each lane, including lane 0, takes the entries in the same order. A lane's symbol-start word waits in the lane's pipeline until lane 0 has written the entry for that symbol, and is then passed to its slice with that entry on ``cfg_*``. Where lane 0's start word does not wait itself, a lane whose start word is accepted ``n`` edges before lane 0's, or at the same edge (``n`` = 0), holds ``lane_ready`` low for ``n + 1`` cycles; with lane 0's accepted one edge or more earlier nothing is lost. Lane 0's symbol-start word waits while the entry that it would overwrite has not yet been taken by all eight lanes. So no lane runs more than three symbols ahead of another, and every lane must see every symbol start.
 
 Single-PRB groups
 -----------------
@@ -150,30 +150,30 @@ The payload is a byte string, each beam's bytes after the previous beam's. Byte 
 Group acceptance
 ----------------
 
-A slice writes group ``n`` of its lane into one bank of its sample store while it reads group ``n-1`` from the other. It holds the last word of a group (``in_ready`` low while ``in_last`` is offered) until the last word of the previous group's section has been accepted at its section port. Every other word is accepted in the cycle in which it is offered, outside reset. A single-PRB group that follows a full group can therefore be held for some hundreds of cycles. With a fair share of the egress and full groups the hold never occurs.
+A slice writes group ``n`` of its lane into one bank of its sample store while it reads group ``n-1`` from the other. It holds the last word of a group (``in_ready`` low while ``in_last`` is offered) until the last word of the previous group's section has been accepted at its section port. ``in_ready`` is high again from the second edge after that word is accepted. Every other word is accepted in the cycle in which it is offered, outside reset. A single-PRB group that follows a full group can therefore be held for some hundreds of cycles. With a fair share of the egress and full groups the hold never occurs.
 
-The section header of a group is offered at most 16 cycles after the group's last word is accepted, while ``section_ready`` is high. With ``section_ready`` high, a full-load lane of full groups sends one group every 768 cycles.
+The section header of a group is offered at most 16 cycles after the group's last word is accepted, while ``section_ready`` is high. At the top, with ``egress_ready`` high and no other slice sending, the header leaves the egress 10 cycles after it leaves the slice, at most 26 cycles after the group's last word is accepted at the lane. With ``section_ready`` high, a full-load lane of full groups sends one group every 768 cycles.
 
 Egress
 ------
 
 The top merges the sections of the eight slices onto the 128-bit egress. A beat carries one or two consecutive words of one slice's section: the earlier word in bits 127:64 and the later in bits 63:0. ``egress_keep[1]`` marks the upper half valid and ``egress_keep[0]`` the lower half. Only the last beat of a section can carry one word, and then ``egress_keep`` is ``2'b10`` and the lower half is 0. ``egress_slice`` gives the slice (equal to its lane), ``egress_first`` marks the first beat of a section and ``egress_last`` its last.
 
-The beats of different slices interleave. Within one slice the beats are in order and the sections in group order. The order between slices is free, so a receiver must sort beats by ``egress_slice``. The merge serves slices with a beat waiting in turn, one beat each, so a slice with a beat waiting sends within eight accepted egress beats.
+The beats of different slices interleave. Within one slice the beats are in order and the sections in group order. The order between slices is free, so a receiver must sort beats by ``egress_slice``. The merge serves slices with a beat waiting in turn, one beat each. Up to three beats already chosen (the egress register, its skid register and the next choice) leave first, so a slice with a beat waiting sends within ten accepted egress beats.
 
 Resets
 ------
 
 There is one reset, ``rst_n``, synchronous and active low. It clears the control state of the level it enters: valid bits, counters, handshake state, the symbol table and the configuration registers. Sample, energy, history and list contents are not cleared, and no output depends on them before they are written again.
 
-Edges are counted from the first rising edge at which ``rst_n`` is low (edge 1), and after the reset from the first rising edge at which it is high again.
+Edges are the rising edges at which the ports are sampled. They are counted from the first at which ``rst_n`` is low (edge 1), and after the reset from the first at which it is high again.
 
 .. table:: reset
 
    ========= ================ ====================================================================================
    level     minimum length   ports in reset
    ========= ================ ====================================================================================
-   bsc_top   8 cycles         no transfer on the lanes from edge 2, and none on the egress from edge 7, until the reset ends. After the reset ``lane_ready`` is high again by edge 2, and ``egress_valid`` can rise from edge 6.
+   bsc_top   8 cycles         no transfer on the lanes from edge 2, and none on the egress from edge 7, until the reset ends. After the reset ``lane_ready`` is high from edge 3, and ``egress_valid`` is low up to edge 6.
    bsc_slice 4 cycles         no transfer on either port from edge 3 until the reset ends. After the reset ``in_ready`` is high again by edge 5.
    ========= ================ ====================================================================================
 
@@ -282,4 +282,4 @@ The derivative levels ``bsc_top_k24`` and ``bsc_slice_k24`` select K = 24 beams 
    payload words, single-PRB group            48       96
    ========================================== ======== ========
 
-At K = 24 the readout makes 576 sample reads for a full group. With all eight lanes ending their groups together, each slice drains its section in about 680 cycles at its eighth of the egress, inside the 768 cycles of a group, so ``lane_ready`` stays high in a stream of full groups. A single-PRB group that follows a full group is held at its last word until the previous section has left, and its header still leaves within 16 cycles of the accepted last word.
+At K = 24 the readout makes 576 sample reads for a full group. With all eight lanes ending their groups together, each slice drains its section in about 680 cycles at its eighth of the egress, inside the 768 cycles of a group, so ``lane_ready`` stays high inside a symbol in a stream of full groups. A single-PRB group that follows a full group is held at its last word until the previous section has left, and its header still leaves within 16 cycles of the accepted last word.
