@@ -184,7 +184,7 @@ The plan was reviewed before design work by working concrete cases through it (R
    * - X1
      - A derivative built by passing K = 24 to synthesis keeps ``bsc_slice`` at its default of 12 for the command's bench, coverage, mutants and rtl items, and a hardened block is instantiated without overrides, so the K = 24 layout would be judged against K = 12 RTL. The top's synthesis also drops the parameters of a black-box instance.
      - high
-     - The derivative is a copy of release 1.2's sources written by ``make k24-source``, with ``bsc_slice_k24`` (K = 24 by default) and ``bsc_top_k24`` (no override), each with its own design file, and its own change in k24/, apart from eco/.
+     - The derivative is a copy of the release sources written by ``make k24-source``, with ``bsc_slice_k24`` (K = 24 by default) and ``bsc_top_k24`` (no override), each with its own design file, and its own change in k24/, apart from eco/.
      - rtl, bench and levels items of both derivative levels
      - rtl, bench and gatesim pass at both derivative levels, and the top's levels item passes with ``bsc_slice_k24`` instantiated without override (runs k24-slice-signoff-1 and k24-top-signoff-1)
    * - X2

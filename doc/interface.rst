@@ -267,7 +267,7 @@ The ``cfg_*`` inputs other than ``cfg_lane`` are read only with a word that has 
 Derivative at K = 24
 --------------------
 
-The derivative levels ``bsc_top_k24`` and ``bsc_slice_k24`` select K = 24 beams per group and are otherwise release 1.2's design, the TIMING range test included. Their ports, clock, modes, resets, packets and formats are those given above, and only the figures that follow from K change.
+The derivative levels ``bsc_top_k24`` and ``bsc_slice_k24`` select K = 24 beams per group and are otherwise release 1.3's design, the TIMING range test included. Their ports, clock, modes, resets, packets and formats are those given above, and only the figures that follow from K change.
 
 .. table:: figures that follow from K
 

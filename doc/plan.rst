@@ -303,7 +303,7 @@ K is planned at 16 and accepted from 12 to 24. It is chosen after the first synt
 Derivative at K = 24
 --------------------
 
-The derivative ``bsc_slice_k24`` and ``bsc_top_k24`` keeps the 24 strongest beams of each group, the top of the accepted range. Its function is release 1.2's, the TIMING range test included as RTL. Its sources are a copy of release 1.2's patched sources that ``make k24-source`` writes into build/k24/src (k24/k24.mk). The copy renames ``bsc_slice`` to ``bsc_slice_k24`` with K = 24 as its default and ``bsc_top`` to ``bsc_top_k24``, which instantiates ``bsc_slice_k24`` without a parameter override, and then applies the derivative's own patches in k24/. A build by parameter is not used, because a bench, a mutant run and a hardened block each take a module with its defaults. The derivative therefore has its own design files (designs/bsc_slice_k24.json, designs/bsc_top_k24.json), case folder, configurations and build folders, and release 1.1 and 1.2 keep theirs.
+The derivative ``bsc_slice_k24`` and ``bsc_top_k24`` keeps the 24 strongest beams of each group, the top of the accepted range. Its function is release 1.3's, the TIMING range test and the spine's mends included. Its sources are a copy of the release sources in the tree that ``make k24-source`` writes into build/k24/src (k24/k24.mk). The copy renames ``bsc_slice`` to ``bsc_slice_k24`` with K = 24 as its default and ``bsc_top`` to ``bsc_top_k24``, which instantiates ``bsc_slice_k24`` without a parameter override, and then applies the derivative's own patches in k24/. A build by parameter is not used, because a bench, a mutant run and a hardened block each take a module with its defaults. The derivative therefore has its own design files (designs/bsc_slice_k24.json, designs/bsc_top_k24.json), case folder, configurations and build folders, and the release keeps its own.
 
 .. table:: derivative rates and section sizes
 
