@@ -3,7 +3,7 @@ Integration notes
 
 ``bsc_top`` is the block that chip integration places: the spine, eight hardened slices, the clock H-tree and the power grid, 234.144 x 712.8 um in ASAP7. It takes the spatial transform's eight lanes at its north edge and drives the 128-bit egress to the eCPRI framer at its south edge. The ports and their behaviour are specified in the interface manual. This document gives what the chip needs around the block: the port budgets, the clock entry and its insertion delay, reset, the test modes, power, and the views with the corners that they cover.
 
-This document describes release 1.1 and release 1.2, which changes one behaviour of the spine in metal only (section Release 1.2). Each figure names its run in the run table, and most come from run release-1.1, the build of release 1.1. The top is not signed off: in that run every check that the sign-off command can judge passes, and the two that stay open are faults of the command, with checks of the project's own standing in (the README lists both). The views in the last section were written from the same build (run views-4).
+This document describes release 1.3 (section Release 1.3), whose top is laid out again with ports, pins, outline and bumps unchanged from release 1.1. Each figure names its run in the run table. Figures of the top that name runs release-1.1 or views-4 are of release 1.1's layout, since release 1.3's layout has not yet been through the runs that give them; they are the figures that release 1.3's layout is held to, and they stand for release 1.3 only once its sign-off run has read them again. The top is not signed off: in release 1.1's runs every check that the sign-off command can judge passes, and the two that stay open are faults of the command, with checks of the project's own standing in (the README lists both).
 
 Ports
 -----
@@ -147,27 +147,12 @@ The cells of group ``N`` are named ``spare_N_tie``, ``spare_N_nand2``, ``spare_N
 
 A metal-only change takes the inputs that it needs off the tie net and onto the design's nets, and gives the gate's output its loads. It uses a flop by moving D to the new logic and adding loads to the QN net, which keeps driving the next SI, so the chain and the clock tree stay as they are. The change clears dont_touch on the cells that it uses, routes only the nets that it changed and leaves every cell where it is. A change inside the slice applies to all eight copies, since they share one layout.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 ignores a TIMING packet on lane 0 whose subframe is 10 or more, whose slot is 2 or more or whose symbol is 14 or more. Such a packet sets no field, and the next symbol takes the last in-range TIMING packet before its start, or else the previous timing advanced by one symbol. The frame has no range and CONFIG packets are unchanged. Release 1.1 loads such a packet, after which an out-of-range field counts through its full width and wraps to 0. The interface manual of release 1.2 is the copy that ``make eco-source`` writes to build/bsc_eco/src/doc/interface.rst from eco/timing_range.patch.
+Release 1.3 is a new layout of the top from RTL that carries release 1.2's TIMING range test and two mends of the spine; the slice is release 1.1's. Release 1.2 made the range test in metal on release 1.1's top. The range test ignores a TIMING packet on lane 0 whose subframe is 10 or more, whose slot is 2 or more or whose symbol is 14 or more (interface manual, Control packets). The first mend clears the lane pipe's single-PRB flag with each symbol-start word: in releases 1.1 and 1.2 a symbol that ended after exactly 17 groups on lane 0 or 34 on lane 1 gave the next symbol's first group a single-PRB section and then held that lane's ``lane_ready`` low until a reset. The second drives each spine chain's ``scan_out`` through an AND with ``scan_en``, so all 36 chain outputs are constant in func; in releases 1.1 and 1.2 ``scan_out[35:32]`` followed the last register of each spine chain in func.
 
-The change is made on release 1.1's routed top from spare cells of the spine, with no cell added, removed, moved or resized, so placement, fill and every base layer stay as taped out. Ports, pins, the outline and the clock tree are unchanged, and so is the slice. The sign-off configuration of the patched top is signoff/bsc_top_eco.toml, and its views come from ``make eco-views``.
-
-.. table:: masks of release 1.2 against release 1.1 (runs eco-signoff-2 and release-1.2)
-
-   =================== ============================================================
-   layers              change
-   =================== ============================================================
-   M1 to M5, V1 to V4  wires and vias of the 34 nets of the patch
-   V5, M6, V6, M7      shapes removed only: 11 of the nets held upper segments as taped out and are now routed on M2 to M5 (22, 51, 12 and 18 shapes)
-   V7, M8, V8, M9      unchanged
-   base layers         unchanged
-   =================== ============================================================
-
-The range test uses 15 spare cells of spine groups 43 to 46, which stand at x = 115 um between the control decode and lane 0's head register. Group 46 gives its AO22, NAND2, NOR2 and both inverters, group 45 its AO22, NAND2, NOR2 and ``inv0``, and groups 44 and 43 their AO22, NAND2 and NOR2. eco/patch.tsv lists every connection. The remaining cells of those four groups and all cells of the other 51 spine groups and of the slice's 20 groups are still free, 480 of the spine's 495 spare cells in all (the four used groups keep their buffers, XOR2s and flops). The decode's inverter ``_22571_`` takes the test's output in place of ``control_word[56]``.
-
-Setup through the patched path is 93.8 ps at SS and 512.1 ps at FF (311.4 and 622.7 ps in release 1.1), and hold 392.6 and 189.0 ps, with 5% OCV and the sign-off extraction (make eco-timing). The block's worst setup and hold and its port timing do not change: in run release-1.2 no figure that the sign-off command gives for both tops differs by more than 2 ps, and the patched top is open on the same two items as release 1.1's top.
+Ports, pins, the outline, the bump array and the shape of the clock tree are release 1.1's. The placement, the spine's cells and every wire of the top differ, so every figure of the top below comes from release 1.3's run unless it names another. No spare cell is used: all 55 spine groups and the slice's 20 groups are free.
 
 Power
 -----
@@ -210,14 +195,7 @@ Views and corners
    SPEF     top   SS, TT, FF  top-views   build/bsc_top/bsc_top_SS.spef, _TT, _FF
    SDC      top   func, shift top-views   build/bsc_top/bsc_top_func.sdc, _shift.sdc
    SDC      slice func, shift \-          constraints/bsc_slice_func.sdc, _shift.sdc
-   GDS      1.2   \-          eco-layout  build/bsc_eco/6_final.gds, with the slices' GDS
-   netlist  1.2   \-          eco-layout  build/bsc_eco/6_final.v
-   Liberty  1.2   SS, TT, FF  eco-views   build/bsc_eco/views/bsc_top_SS.lib, _TT.lib, _FF.lib
-   SPEF     1.2   SS, TT, FF  eco-views   build/bsc_eco/views/bsc_top_SS.spef, _TT, _FF
-   SDC      1.2   func, shift eco-views   build/bsc_eco/views/bsc_top_func.sdc, _shift.sdc
    ======== ===== =========== =========== ================================================
-
-Rows marked 1.2 are the patched top of release 1.2. Its LEF is release 1.1's, which ``make eco-views`` checks by writing it again and comparing it byte for byte (run eco-views-1). Its Liberty views differ from release 1.1's by fractions of a femtosecond in the clock arcs, and its SDCs name another register of the same clock arrival as the reference of the port budgets.
 
 .. table:: corners
 

@@ -1172,3 +1172,69 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - this table
+   * - release-1.3-slice
+     - slice
+     - make gds THREADS=8 and signoff run signoff/bsc_slice.toml -j 3 from the tree of 68ca218 into an empty build folder: SIGNOFF PASS, 29 passed, record passes with every figure of release 1.1's row
+     - +88.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 26,258 synthesized
+     - 3,994.5
+     - release_1_3.rst
+   * - spine-mend-bench-1
+     - top
+     - range run of both top benches with the lane pipe of 3af42e7 (BENCH FAIL at K = 12 and 24, lanes 0 and 1) and with the mended one (all 12 runs pass at both K)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - spine_mends.rst
+   * - scan-func-1
+     - top
+     - make scan-func on the placement by the place step of 3af42e7 (fails: scan_out[35:32] unknown in func) and by the mended step, release and derivative (36 of 36 constant)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - spine_mends.rst
+   * - ci-clean-clone-11
+     - both
+     - make ci THREADS=2 K24_CI_THREADS=2 from a clean clone of 75954cd with an empty environment, beside both tops' layout runs (33.1 minutes); release and derivative function checks, both early runs on the tops' netlists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - this table
+   * - release-1.3
+     - top
+     - make top-gds THREADS=8 TOP_THREADS=8 from 68ca218 and 7cc2039: placement, tree, global and detailed route (0 violations), repair rounds 1 and 2; round 3 and sign-off not run
+     - -4.6
+     - -9.8
+     - +9.0
+     - 0
+     - 0 (router)
+     - 24,901 synthesized, 28,478 placed
+     - \-
+     - release_1_3.rst
+   * - k24-top-pass-2
+     - top
+     - bsc_top_k24 on release 1.3's RTL at 7 threads beside release-1.3: straps from release 1.1's die middle, no tree rule taken off at global route, routed, repair round 1; round 2, final and sign-off not run
+     - +4.3
+     - 0
+     - +8.6
+     - 0
+     - 0 (router)
+     - 24,901 synthesized, 28,430 placed
+     - \-
+     - release_1_3.rst

@@ -4,7 +4,7 @@ Mazzano-BSC is the uplink beamspace compression engine of a 64T64R radio unit. I
 
 ![routed top: eight slices beside the spine column, lane pins on the north edge, egress on the south edge](runs/pictures/bsc_top_route.png)
 
-This README describes release 1.1, whose layout and figures come from commit 42b5aa4. Run release-1.1 built that commit with `make signoff THREADS=8 TOP_THREADS=8` from a clean checkout with an empty build folder, and then ran `signoff run --release` at both levels and the drc item on four further samples (runs/release_1_1.rst). Unless a row names another run, the figures below are from run release-1.1. It repeated run spares-2, the run that wrote both rows of runs/signoff.csv, figure for figure. Release 1.2, a metal-only change of the top's TIMING decode on release 1.1's layout, is described in its own section below. Its figures come from run release-1.2, `make signoff THREADS=8 TOP_THREADS=8` from a clean checkout of commit 36a324a, which holds its row of runs/signoff.csv, with an empty build folder (runs/release_1_2.rst). That run built release 1.1 again, and its slice and frozen top gave the same verdicts and figures as run release-1.1. The K = 24 derivative (`bsc_slice_k24`, `bsc_top_k24`) is at its first pass and not signed off. Its section below gives its state and the commits that its figures come from.
+This README describes release 1.3, which lays the top out again from RTL that carries release 1.2's TIMING range test and mends two faults of the spine (section Release 1.3). Its sources and flow are those of commits 68ca218 and 7cc2039, and run release-1.3 built them from an empty build folder (runs/release_1_3.rst). The slice is release 1.1's and gave release 1.1's figures again. Release 1.3's top is placed, its clock tree built and routed with no violation, and two of its repair rounds were run in run release-1.3; its third round and its sign-off had not run when these documents were written, so release 1.3's top has no sign-off figures yet. After the second round its setup at SS was -4.6 ps, on the path from `egress_ready` to the egress register, and hold at FF +9.0 ps (runs/release_1_3.rst). The figures in the table below are of release 1.1's layout (run release-1.1, commit 42b5aa4, runs/release_1_1.rst) unless a row names another run; release 1.1's and release 1.2's tops have both faults of the spine. Release 1.2 was a metal-only change of release 1.1's top, built from commit 36a324a (run release-1.2, runs/release_1_2.rst). The K = 24 derivative (`bsc_slice_k24`, `bsc_top_k24`) is not signed off; its section gives its state.
 
 ## Targets
 
@@ -40,7 +40,7 @@ The command's drc item runs the deck on a sample of windows of the die, not on t
 
 ## Signed off and open
 
-Signed off: the slice, with SIGNOFF PASS in every check and with `--release` (run release-1.1, and runs closure-5 to closure-10 and spares-2 before it). The top is not signed off. In run release-1.1 it passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels, goals and record, and gave SIGNOFF OPEN with only the two items below open. `--release` fails at the top for the same two items, since it counts an open row as a failure. The project's own checks pass on the run: scan shift through all 36 chains, the four-state reset simulation on RTL and netlists, the figures of hold buffers and SLVT, flat timing, the clock figures, the spine's one-cycle paths, the wells, the top's drop and the spares.
+Signed off: the slice, with SIGNOFF PASS in every check and with `--release` (run release-1.1, and runs closure-5 to closure-10 and spares-2 before it), and SIGNOFF PASS again on its rebuild in run release-1.3. The top is not signed off. Release 1.3's top has not yet been through the command (signoff/pending, release_1_3_top). In run release-1.1 release 1.1's top passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels, goals and record, and gave SIGNOFF OPEN with only the two items below open. `--release` fails at the top for the same two items, since it counts an open row as a failure. The project's own checks pass on the run: scan shift through all 36 chains, the four-state reset simulation on RTL and netlists, the figures of hold buffers and SLVT, flat timing, the clock figures, the spine's one-cycle paths, the wells, the top's drop and the spares.
 
 Open at the top, each in signoff/pending as a fault of the command (`tool:` row) with a check of the project's own that stands in:
 
@@ -53,44 +53,32 @@ Seen and left: the least of the spine's one-cycle paths that cross slice rows is
 
 Mutants of the top: the top bench catches 29 of 30. The survivor changes the constant of the top-K list's fill test, `filled <= i`, to `i` with bit 0 inverted. It cannot change an output: the fill count is set to 2 by a group's first pair and rises by 2 up to K = 12, so it is always even, and for an even count the two tests agree. This holds only for an even K. Among the control mutants, one that loads the symbol's metric shift on every word but the symbol-start word survives the top bench, because the spine holds `cfg_*` from one symbol start to the next. The slice bench, which changes `cfg_*` between symbol starts, catches it.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 ignores a TIMING packet whose subframe is 10 or more, whose slot is 2 or more or whose symbol is 14 or more (doc/integration.rst, section Release 1.2). The change is made in metal only on release 1.1's routed top, from 15 spare cells of spine groups 43 to 46. Release 1.1 stays as it is: its RTL, benches, cases, scripts, sign-off configurations and rows in runs/signoff.csv are unchanged. The RTL, model, case generator, bench and interface manual of release 1.2 are a patch, eco/timing_range.patch, that `make eco-source` applies to a copy in build/bsc_eco/src, with its own design file (eco/design.json), case folder and synthesis (`make eco-synth`). `make eco-layout` reads build/bsc_top/6_final.odb and writes the patched top to build/bsc_eco, routing only the patch's 34 nets with every other wire held (runs/eco_patch.rst). Its sign-off configuration is signoff/bsc_top_eco.toml.
+Release 1.3 lays the top out again from RTL that carries release 1.2's TIMING range test and mends two faults of the spine that releases 1.1 and 1.2 have (doc/integration.rst, section Release 1.3; runs/spine_mends.rst):
 
-The figures below come from run release-1.2, from commit 36a324a. Every figure of the top that runs/signoff.csv records equals release 1.1's: setup +23.4 ps, hold +9.3 ps, 4,639.5 um2 of cells, 26,366 timed endpoints and 393.4 mW. No figure that the command reports for both tops moved by more than 2 ps; only the patched path's own slack and the slew of `control_word[56]` did (rows below).
+- A symbol that ends after exactly 17 groups on lane 0, or 34 on lane 1, left the lane pipe's single-PRB flag set, so the next symbol's first group was sent as a single-PRB section and the lane then stayed not ready until a reset. The lane pipe now clears the flag with each symbol-start word and sends that word with `in_short` low (rtl/bsc_lane_pipe.sv). The top bench's `range` run now ends lane 0's first symbol after 17 groups and lane 1's after 34 and checks the next symbol's first sections; it ends in BENCH FAIL with the lane pipe of commit 3af42e7 at K = 12 and K = 24 and passes on the mended RTL (run spine-mend-bench-1).
+- The top's place step connected each spine chain's `scan_out` straight to its last flop, so `scan_out[35:32]` followed functional registers in func. Each spine chain now ends in an AND with `scan_en` (flow/bsc_top/place.tcl), as the RTL gates the slices' chains. `make scan-func` (checks/scan_func.py) holds all 36 bits of the top's layout netlist constant in func while `scan_in` toggles; it fails on the placement that the place step of commit 3af42e7 writes (run scan-func-1).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | release-1.2, frozen item |
-| nets routed again | the patch's own | 34 (15 new, 14 that gain a pin, 5 that lose one) | release-1.2, frozen item |
-| layers kept | V7 to M9 and the base layers | unchanged; M1 to M5 and V1 to V4 carry the patch, V5 to M7 lose the old segments of 11 of its nets | release-1.2, frozen item and make eco-layout |
-| setup through the patch at SS and FF | 30 ps (own margin) | 93.8 ps and 512.1 ps (311.4 and 622.7 in release 1.1) | make eco-timing |
-| slew of the touched nets at SS | 320 ps | at most 259.9 ps (``control_word[56]``) | make eco-timing |
-| flat setup and hold, both levels | 0 ps | +23.4 ps and +6.4 ps, boundary hold 52.0 ps at SS and 28.6 ps at FF, slice budgets met with 4.9 ps least margin, all as in release 1.1 | release-1.2, make checks-eco |
-| DRC, samples of windows | no class beyond a stock block's | 0 judged markers, 145,172 stock markers, 346 of 1,728 windows, of which 23 hold wires of the patch (make patch-windows) | release-1.2 |
-
-The patched top gives SIGNOFF OPEN in run release-1.2, with 29 items passed and only ir and lvs open, the same two `tool:` rows as the frozen top, listed again under its own name with the same figures (8.07% and 8.31%, 2,168 wells). frozen, equiv, rtl, bench, mutants and record pass. `signoff run signoff/bsc_top_eco.toml --release` on the same databases fails on those two items only, as the frozen top's does in run release-1.1, since it counts an open row as a failure. Before it, run eco-signoff-2 was open on the same two and failed only record, since runs/signoff.csv had no row yet, and run eco-record-1 wrote the row with `--record`. equiv and rtl compare the patched netlist with the patched RTL's synthesis and with the patched RTL. The patched bench adds two runs with new cases and passes all 12. On release 1.1's RTL it ends in BENCH FAIL (`make eco-bench-frozen`), and `make eco-mutants` catches all 15 mutants of the range test. The project's checks of the top pass on the patched top from build/checks_eco (`make checks-eco`, part of `make signoff`): scan shift through all 36 chains, the four-state reset simulation of its layout netlist, the figures, the wells, the spares with the 15 used ones counted from eco/patch.tsv, flat timing at SS and FF in both modes, the clock figures (taps 277.9 to 278.7 ps, skew over both levels 83.9 ps), the spine's one-cycle paths (least 33.6 ps) and the top's drop (1.46% VDD, 1.30% VSS), each equal to release 1.1's. 23 of the 346 drc windows of the patched top's sample hold wires of the patch (`make patch-windows`), so no further seed was drawn. The views of release 1.2 are those of run eco-views-1, written from the same patched layout (its DEF equals run release-1.2's).
-
-To build release 1.1 alone, run `make top-gds` and `signoff run signoff/bsc_top.toml`. To build release 1.2, run `make eco-layout` (which builds release 1.1 first) and `signoff run signoff/bsc_top_eco.toml`. `make signoff` builds and signs off the slice, the frozen top and the patched top, with their checks. It took 4 h 11 min on 15 cores in run release-1.2, against 3 h 42 min for release 1.1 alone.
+The range test, its model, cases and bench runs and its part of the interface manual are now in the tree (rtl/, model/, tests/, tb/, doc/interface.rst). The slice is release 1.1's: its RTL, flow and layout are unchanged, and its rebuild in run release-1.3 gave SIGNOFF PASS with every figure of its row in runs/signoff.csv. Ports, pins, outline, bumps and the clock tree's shape are release 1.1's.
 
 ## Derivative at K = 24
 
-The derivative keeps the 24 strongest beams of each group and carries release 1.2's function as RTL. `make k24-source` writes its sources into build/k24/src from release 1.2's patched copy, renames `bsc_slice` to `bsc_slice_k24` (K = 24 by default) and `bsc_top` to `bsc_top_k24`, and applies the patches in k24/. It has its own design files (designs/bsc_slice_k24.json, designs/bsc_top_k24.json), case folder, sign-off configurations (signoff/bsc_slice_k24.toml, signoff/bsc_top_k24.toml, with the locked limits of the same names) and build folders, and is built from the same flow and checks as release 1.1 (flow/bsc_slice_k24, flow/bsc_top_k24, k24/*.mk). The plan's section Derivative at K = 24 derives its sizes, and the interface manual gives what changes for a user. Its runs are recorded in runs/k24_first_pass.rst.
+The derivative keeps the 24 strongest beams of each group and carries release 1.3's function as RTL, the range test and both mends of the spine included. `make k24-source` writes its sources into build/k24/src from the tree's, renames `bsc_slice` to `bsc_slice_k24` (K = 24 by default) and `bsc_top` to `bsc_top_k24`, and applies the patches in k24/. It has its own design files (designs/bsc_slice_k24.json, designs/bsc_top_k24.json), case folder, sign-off configurations (signoff/bsc_slice_k24.toml, signoff/bsc_top_k24.toml, with the locked limits of the same names) and build folders, and is built from the same flow and checks as the release (flow/bsc_slice_k24, flow/bsc_top_k24, k24/*.mk). The plan's section Derivative at K = 24 derives its sizes, and the interface manual gives what changes for a user. Its runs are recorded in runs/k24_first_pass.rst and runs/release_1_3.rst.
 
-The derivative's RTL is release 1.2's with K = 24. Timed at SS with 5% OCV, the candidates' key paths keep 81.5 ps at placement and 41.3 ps after routing and the list's loop 259.0 and 223.9 ps, so no change of the RTL was needed. Its synthesis maps to LVT and RVT only, since SLVT took 27.7% of the cells at the first synthesis.
+The derivative is not signed off. Its slice is unchanged: the RTL of the slice and its layout flow are those of the first pass, which gave SIGNOFF PASS in run k24-slice-record-1 and wrote its row of runs/signoff.csv. Timed at SS with 5% OCV, the candidates' key paths keep 81.5 ps at placement and 41.3 ps after routing and the list's loop 259.0 and 223.9 ps, and its synthesis maps to LVT and RVT only, since SLVT took 27.7% of the cells at the first synthesis. The first pass's top (run k24-top-signoff-1, flow of commit c4fe27a) has both faults of the spine, missed the tap spread (24.9 ps) and has no row in runs/signoff.csv; its figures below are of that layout. The second pass of the top, from the mended RTL and with the upright straps counted from release 1.1's die middle, ran beside release 1.3's top (runs/release_1_3.rst): global routing kept the tree's rule on every net, and the routed top met setup by 12.0 ps and hold by 0.6 ps before its repair rounds.
 
-| figure | limit | derivative slice | run |
+| figure | limit | derivative | run |
 |---|---|---|---|
 | header latency | 16 cycles | 9 | k24-slice-signoff-1, slice bench |
-| group interval at full load, all lanes in phase | 768 cycles | 768, `lane_ready` never low | k24-function-1, top bench |
-| single-PRB group after a full group | 768 cycles | 603 (slice), 690 (top) | k24-function-1 |
+| group interval at full load, all lanes in phase | 768 cycles | 768, `lane_ready` never low inside a symbol | k24-function-1, top bench |
+| single-PRB group after a full group: cycles from its first word to its accepted last word (slice); at the lane from one group's first word to the next group's first word (top) | 768 cycles | 603 (slice), 690 (top) | k24-function-1 |
 | cells synthesized, placed | 60,000 (locked) | 29,846, 31,184 | k24-synth-2, k24-slice-signoff-1 |
 | outline | 53% at the start of placement | 107.136 x 170.64 um (18,281.7 um2), 52.97% | k24-place-2, tests/check_floorplan.tcl |
 | setup at SS, hold at FF, extracted | 0 ps | +41.3 ps, +4.2 ps | k24-slice-signoff-1 |
 | clock insertion and skew at SS | 240 ps, 50 ps | 176.9 ps, 18.9 ps | k24-slice-signoff-1 |
 | SLVT share, hold buffers | 25%, 8% | 1.53%, 1.85% | checks/figures.tcl on k24-slice-route-1 |
 | static drop | 0.5% | 0.31% | k24-slice-signoff-1 |
-
 | die of the top | none yet | 244.512 x 712.8 um (174,288 um2) | k24-top-route-1 |
 | top setup at SS, hold at FF, extracted | 0 ps | +14.1 ps, +5.8 ps | k24-top-signoff-1 |
 | flat setup, hold at FF; boundary hold at SS and FF | 0 ps | +17.7 ps, +4.2 ps; 62.8 ps and 33.1 ps | k24-checks-1, make checks-k24 |
@@ -99,21 +87,24 @@ The derivative's RTL is release 1.2's with K = 24. Timed at SS with 5% OCV, the 
 | top drop, own check | 2.5%, 3% with the slices | 1.46% VDD, 1.32% VSS; worst east slice 1.46%; 1.76% and 1.62% with the slices | k24-checks-1 |
 | SLVT flat, flat hold buffers | 25%, 10% | 3.44%, 2.34% | k24-checks-1 |
 
-The derivative slice gives SIGNOFF PASS in run k24-slice-record-1, which wrote its row of runs/signoff.csv with `--record`. The derivative top is not signed off. Its first pass (run k24-top-signoff-1, layout of run k24-top-route-1, flow of commit c4fe27a) gives SIGNOFF FAIL with 27 items passed: ir and lvs fail as release 1.1's top does and are listed as `tool:` rows under `bsc_top_k24` with the same stand-ins, and record fails because the top has no row in runs/signoff.csv yet. Every project check passes on both derivative levels except the clock figures, whose taps spread over 24.9 ps (signoff/pending, k24_tap_spread). Global routing had taken the tree's rule off nine H-tree nets, because on the wider die an M7 strap of each rail lay on the tree's centre column. The top's upright straps now count from release 1.1's die middle, which kept the rule on every net in a trial to global routing (run k24-top-grid-1). That change is for the next pass, which will also write the top's row with `--record`. The derivative's RTL is frozen as release 1.2's with K = 24 (runs/k24_first_pass.rst, section RTL freeze), and its outline is 107.136 x 170.64 um for the slice and 244.512 x 712.8 um for the top. Release 1.1 and 1.2 rebuild with the generalized flow to netlists and DEFs equal to run release-1.2's and GDS without XOR difference (run release-rebuild-1, `make same-build`). Its benches pass on RTL and netlists, every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for release 1.1.
+Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for the release. What stays open for the derivative is listed in signoff/pending under its names.
 
 ## Test command and tools
 
     make ci
 
-It runs release 1.x's checks and the derivative's side by side. Release 1.x's part runs the model's unit tests, checks that tests/cases/ matches its generator, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through placement, runs `signoff run --early` on the placed slice and on the synthesized top, holds the placed slice to its floorplan and scan targets, and runs release 1.2's function checks (`make ci-eco`: the patched copy, its bench on release 1.1's RTL, the range test's mutants and `--only lock,design,bench,coverage,mutants` of signoff/bsc_top_eco.toml). The derivative's part (`make ci-k24`) writes its copy, runs its model tests, its benches on the K = 12 design (`make k24-bench-k12`) and `--only lock,design,bench,coverage,mutants` at both derivative levels, takes its slice through placement with `--early` and holds it to the floorplan check. The whole took 21 minutes in run ci-clean-clone-10.
+It runs the release's checks and the derivative's side by side. The release's part runs the model's unit tests, checks that tests/cases/ matches its generator, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through placement, runs `signoff run --early` on the placed slice and on the synthesized top, and holds the placed slice to its floorplan and scan targets. The derivative's part (`make ci-k24`) writes its copy, runs its model tests, its benches on the K = 12 design (`make k24-bench-k12`) and `--only lock,design,bench,coverage,mutants` at both derivative levels, takes its slice through placement with `--early` and holds it to the floorplan check, then synthesizes `bsc_top_k24` and runs `--early` on its netlist. The early runs on the tops' netlists judge constraints, exceptions and ports; with no slice Liberty built in CI they do not judge the slices' paths, as the command's note says. Any failure fails CI. In run ci-clean-clone-11, `make ci THREADS=2 K24_CI_THREADS=2` on a clean clone of commit 75954cd passed in 33 minutes with both tops' layout runs beside it; CI's own thread counts (8 and 6) took 21 minutes in run ci-clean-clone-10, before the derivative top's synthesis and early run were added.
 
-`make signoff` rebuilds every level of both lines from the RTL to GDS, runs the command on each and the project's own checks, and fails if any of them fails. `make signoff-release` and `make signoff-k24` build one line alone. Each line keeps all the jobs it runs at once within its own thread budget, 8 for release 1.x and 7 for the derivative, so that the two fit the 15 cores. The placer and router give the same layout only at the same thread counts, and the rows of runs/signoff.csv, which the record item compares, come from runs at fixed counts: release 1.x's slice and top are laid out at 8 threads, the derivative's slice at 4 and its top at 7, and the make targets pin these. Release 1.x alone took 4 h 11 min in run release-1.2, with more threads in use at once than its budget now allows. The two lines have not yet been run side by side through `make signoff`, so its time and the margin to an eight-hour session are not measured. When both lines' top layouts were routed at once (runs release-rebuild-1 and k24-top-route-1), the machine's memory in use reached 42.5 GB of its 48, so the two lines' top routes overlap with little room to spare. `make views` writes the hand-off views of both levels, which doc/integration.rst lists with the rest of what the chip needs. The build folder is `build/`.
+`make signoff` rebuilds every level of both lines from the RTL to GDS, runs the command on each and the project's own checks, and fails if any of them fails. `make signoff-release` and `make signoff-k24` build one line alone. Each line keeps all the jobs it runs at once within its own thread budget, 8 for the release and 7 for the derivative, so that the two fit the 15 cores. The placer and router give the same layout only at the same thread counts, and the rows of runs/signoff.csv, which the record item compares, come from runs at fixed counts: the release's slice and top are laid out at 8 threads, the derivative's slice at 4 and its top at 7, and the make targets pin these. The two lines have not been run side by side through `make signoff` as one command, so its time and the margin to an eight-hour session are not measured. `make views` writes the hand-off views of both levels, which doc/integration.rst lists with the rest of what the chip needs. The build folder is `build/`.
 
-The flow needs OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy and the klayout module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command, configured by signoff/bsc_slice.toml, signoff/bsc_top.toml, signoff/bsc_top_eco.toml, and for the derivative signoff/bsc_slice_k24.toml and signoff/bsc_top_k24.toml. doc/plan.rst is the specification with the floorplan and clocking, doc/interface.rst the interface manual of release 1.1 (release 1.2's is in the patched copy), doc/design_review.rst the review table, and runs/ the table of runs with a record of each run that decided something.
+The flow needs OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy and the klayout module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command, configured by signoff/bsc_slice.toml and signoff/bsc_top.toml, and for the derivative signoff/bsc_slice_k24.toml and signoff/bsc_top_k24.toml. doc/plan.rst is the specification with the floorplan and clocking, doc/interface.rst the interface manual, doc/integration.rst the integration notes, doc/design_review.rst the review table, and runs/ the table of runs with a record of each run that decided something.
+
+Release 1.2's metal change is kept in the tree but is outside the build and CI: eco/ (the patch of its sources, its design file, its bench script and connection table), flow/bsc_eco/ (the change's layout scripts), signoff/bsc_top_eco.toml and checks/patch_windows.py. They run at commit 3af42e7, where `make eco-layout` applies the change to release 1.1's top. `make k24-bench-k12` takes its bench runner from eco/bench.py.
 
 ## Releases
 
-- K = 24 derivative, first pass from commit c4fe27a (runs k24-slice-record-1, k24-top-signoff-1, k24-checks-1): RTL frozen, slice signed off, top not signed off (tap spread, and the two `tool:` rows).
-- 1.2, built from commit 36a324a (run release-1.2): the TIMING range test as a metal-only change of release 1.1's top from 15 spine spares, open at the top on the same two `tool:` rows.
+- 1.3, sources and flow of commits 68ca218 and 7cc2039 (run release-1.3): release 1.2's range test as RTL, the lane pipe's single-PRB flag cleared with each symbol start, and the spine's scan outputs held in func; the top laid out again. Slice signed off again; top laid out through two repair rounds, not signed off.
+- K = 24 derivative, first pass from commit c4fe27a (runs k24-slice-record-1, k24-top-signoff-1, k24-checks-1): RTL frozen, slice signed off, top not signed off; second pass of the top on release 1.3's RTL begun in run release-1.3.
+- 1.2, built from commit 36a324a (run release-1.2): the TIMING range test as a metal-only change of release 1.1's top from 15 spine spares, open at the top on the same two `tool:` rows. Its scripts run at commit 3af42e7.
 - 1.1, built from commit 42b5aa4 (run release-1.1): spare groups at both levels for metal-only changes, and the top closed with only the two `tool:` rows open.
 - 1.0, commit 9ebf401: the slice signed off; the top built with its clock H-tree, missing setup inside the spine (run closure-5).
