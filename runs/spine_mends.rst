@@ -47,4 +47,4 @@ Run scan-func-1 ran ``checks/scan_func.py`` (``make scan-func``) on the netlist 
    bsc_top_k24 build/scanfunc_try/k24.v: 64 cycles, 64 scan_in changes, 36 of 36 scan_out bits constant, scan_en low, free: bsc_slice_k24 and every other input
    scan-func: passed
 
-The check simulates the netlist in Icarus with the kit's cell models, ``scan_en`` and ``test_mode`` low, ``clk`` running, every bit of ``scan_in`` toggled each cycle, and every other input and every slice output unknown, so a bit that it finds known and constant is constant for any state and input in func. The failure was seen on the placement, not on the final netlist of the delivered tops, whose builds were not at hand; later stages do not reconnect the scan ports. The first version of the script counted 21 constant bits through ``$countones`` on the passing netlist while naming no miss; the count is now taken bit by bit.
+The check simulates the netlist in Icarus with the kit's cell models, ``scan_en`` and ``test_mode`` low, ``clk`` running, every bit of ``scan_in`` toggled each cycle, and every other input and every slice output unknown, so a bit that it finds known and constant is constant for any state and input in func. The failure was seen on a placement, not on the final netlists of the delivered tops, whose builds were not at hand. ``make scan-func`` is part of ``make checks`` and ``make checks-k24`` and reads the final database there; it has not yet run on release 1.3's or the derivative's final layout. The first version of the script counted 21 constant bits through ``$countones`` on the passing netlist while naming no miss; the count is now taken bit by bit.
