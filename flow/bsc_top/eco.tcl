@@ -13,6 +13,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 # placement estimates first, so that nets the repair adds or changes get a
 # wire model, while the extraction below stands for every other net. without
@@ -42,6 +43,52 @@ global_route -start_incremental
 read_sdc $sdc_flow
 repair_design -slew_margin 10
 read_sdc constraints/bsc_top_func.sdc
+
+# wide fanout on a late net
+# repair leaves one BUFx10 driving the 114 enables of the egress register,
+# with 96 ps of wire and 295 ps of slew at its farthest load, and gives
+# egress_ready no more than a second buffer on that net (run release-1.3-2).
+# the loads of a late net with more than fanout_limit of them are split by
+# position into groups of at most fanout_group, each behind a buffer of its own.
+set fanout_limit 64
+set fanout_group 24
+set fanout_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} continue
+  set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+  if {![string is double -strict $slack] || $slack > 10} continue
+  set loads [lsort -integer -index 1 $loads]
+  set count [expr {([llength $loads] + $fanout_group - 1) / $fanout_group}]
+  set size [expr {([llength $loads] + $count - 1) / $count}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load pin x y
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    incr fanout_splits
+    insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $pins] -buffer_cell BUFx6f_ASAP7_75t_L \
+      -location [list [expr {$sum_x / [llength $group] / $units}] [expr {$sum_y / [llength $group] / $units}]] \
+      -buffer_name eco${round}_fanout_$fanout_splits -net_name eco${round}_fanout_net_$fanout_splits
+  }
+  utl::report "eco: [$net getName] at [format %.1f $slack] ps split into $count groups of its [llength $loads] loads"
+}
+
 repair_timing -setup -setup_margin 10
 foreach mode {func shift} {
   read_sdc constraints/bsc_top_$mode.sdc
@@ -68,7 +115,6 @@ foreach line [split $violators \n] {
     }
   }
 }
-set units [$block getDbUnitsPerMicron]
 set split 0
 dict for {name loads} $far {
   set net [$block findNet $name]
