@@ -182,7 +182,7 @@ Floorplan
 
 The die is a tall rectangle with the spine column at its centre. Row ``r`` (0 at the north) holds ``u_slice_2r`` on the left and ``u_slice_2r+1`` on the right. Right slices are placed R0 with their pins on their west edge, and left slices are the MY image of the same layout. A band at the north edge holds the lane input registers, the control decode and the symbol table, and a band at the south edge holds the egress register.
 
-The placer keeps three kinds of spine register to regions. The registers behind the north ports stay in the north band and those behind the south ports in the south band, both only as wide as their pins. The spine registers on each slice's ports stay in a strip 12 um wide beside the slice's pins, from 8 um below the lowest pin to 8 um above the highest. Each region also takes the gates that feed only its registers, such as their input multiplexers and load enables, since a gate left free is pulled toward its farthest input. In run top-exp-1 the enable of lane 6's 67-bit north register sat 270 um down the spine, halfway to the slice row whose ready drives it, and the path missed setup by 12 ps. Without the port strips a lane's settings register sat a row away from its slice (run flat-2). The regions steer global placement only and are removed before legalization.
+The placer keeps three kinds of spine register to regions. The registers behind the north ports stay in the north band and those behind the south ports in the south band, both only as wide as their pins. The spine registers on each slice's ports stay in a strip 12 um wide beside the slice's pins, from 8 um below the lowest pin to 8 um above the highest. Registers whose every path ends at a port strip's registers join that strip, which brings each lane's 67-bit port skid register beside its port register. Each region also takes the gates that feed only its registers, such as their input multiplexers and load enables, since a gate left free is pulled toward its farthest input. In run top-exp-1 the enable of lane 6's 67-bit north register sat 270 um down the spine, halfway to the slice row whose ready drives it, and the path missed setup by 12 ps. Without the port strips a lane's settings register sat a row away from its slice (run flat-2), and with the skid register outside them lane 7's sat two rows north of its slice, so that the port register's select went up to it and back through about 300 ps of wire (run release-1.3-2). The regions steer global placement only and are removed before legalization.
 
 Inside a right slice the two history macros are stacked in a column along the east edge, each with a pin channel of about 7 um on its west side. Bank 0 is a row of three macros along the north edge and bank 1 a row of three along the south edge, west of the history column, each with a 7 um pin channel on its west side. Every channel opens into the middle band, so no core area is closed in by macros. Every fakeram pin is on M4 on the macro's west edge, with the clock pin at its top end. The macros of the north half (bank 0 and the upper history macro) are therefore mirrored about the horizontal axis (MX) and the south ones are R0, so that every clock pin lies at the band end of its channel. Each macro is placed so that its M4 pins lie on the M4 tracks in either orientation, which the floorplan check holds.
 

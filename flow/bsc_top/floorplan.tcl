@@ -319,6 +319,49 @@ foreach inst $slices {
   if {[llength $registers] == 0} {
     error "no spine registers on the ports of $name"
   }
+
+  # registers whose every path ends at those registers join them, such as a
+  # lane's port skid register. left free, lane 7's skid sat two rows north of
+  # its slice, and the port register's select went up to it and back through
+  # 300 ps of wire (run release-1.3-2).
+  set members {}
+  foreach register $registers {
+    dict set members [$register getName] 1
+  }
+  set data_pins {}
+  foreach register $registers {
+    if {[$register findITerm D] ne "NULL"} {
+      lappend data_pins [sta::find_pin [$register getName]/D]
+    }
+  }
+  set behind {}
+  foreach cell [get_fanin -flat -to $data_pins -startpoints_only -only_cells] {
+    set register [sta::sta_to_db_inst $cell]
+    if {$register eq "NULL"} continue
+    set master [$register getMaster]
+    set register_name [$register getName]
+    if {![$master isSequential] || [$master isBlock] || [$register getGroup] ne "NULL" \
+        || [dict exists $taken $register_name] || [dict exists $members $register_name]} continue
+    set outputs {}
+    foreach iterm [$register getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [sta::find_pin $register_name/[[$iterm getMTerm] getName]]
+      }
+    }
+    set exclusive 1
+    foreach end [get_fanout -flat -from $outputs -endpoints_only -only_cells] {
+      set end_inst [sta::sta_to_db_inst $end]
+      if {$end_inst eq "NULL" || ([$end_inst getName] ne $register_name && ![dict exists $members [$end_inst getName]])} {
+        set exclusive 0
+        break
+      }
+    }
+    if {$exclusive} {
+      dict set taken $register_name 1
+      lappend behind $register
+    }
+  }
+  set registers [concat $registers $behind]
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MY"} {
     set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $slice_halo}]
@@ -344,8 +387,8 @@ foreach inst $slices {
       lappend gates $gate
     }
   }
-  utl::report [format "ports of %s: %d registers, %d gates, x %.2f to %.2f, y %.2f to %.2f um" \
-    $name [llength $registers] [llength $gates] $x1 $x2 $y1 $y2]
+  utl::report [format "ports of %s: %d registers, %d of them behind the others, %d gates, x %.2f to %.2f, y %.2f to %.2f um" \
+    $name [llength $registers] [llength $behind] [llength $gates] $x1 $x2 $y1 $y2]
 }
 
 # power grid
