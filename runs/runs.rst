@@ -1238,3 +1238,14 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - 24,901 synthesized, 28,430 placed
      - \-
      - release_1_3.rst
+   * - release-1.3-2
+     - top
+     - make top-gds THREADS=8 TOP_THREADS=8 from 49d7d4b with the repair rounds of 7d587d0 on a new machine: the slice signed off again, the top as in release-1.3 through routing, repair round 1 with the wide-fanout split; stopped by the machine's shutdown in round 2
+     - -7.8
+     - -7.8
+     - +8.5
+     - 0
+     - 0 (router)
+     - 24,901 synthesized, 28,478 placed
+     - \-
+     - release_1_3_2.rst
