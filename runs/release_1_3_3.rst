@@ -109,7 +109,59 @@ The derivative's record item failed only on its pending row, which said that run
      - 2,168
      - 2,288
 
+Project checks
+--------------
+
+``make checks CHECK_THREADS=8`` on the release line and ``make checks-k24 CHECK_THREADS=7`` on the derivative ran side by side on the final databases and the command's folders. Every check of the derivative passed. On the release top every check passed but the skew over both levels, which flat timing and the clock figures both read:
+
+.. code-block:: text
+
+   top flop       6111 sinks, insertion 422.4 to 517.0 ps
+   slice flop    37552 sinks, insertion 434.0 to 455.5 ps
+   pass  insertion at most 517.0 ps, at spare_28_flop/CLK (limit 595 ps)
+   FAIL  skew over both levels 108.5 ps, from spare_44_flop/CLK at 408.5 ps (limit 100 ps)
+   pass  spread between the 8 taps 4.5 ps (limit 20 ps)
+   checks failed: flat-timing clock-figures
+
+The latest sinks all hang on one leaf of the spine tree beside slice 3, ``clkbuf_leaf_21_clock_spine_3``, which drives return 1's row registers and the spare flops 27 and 28 at y = 356 to 375 um, and the earliest on a leaf copy in the north band and one beside slice 6. Spare flops stand at both ends, but the functional registers on the same leaves come within about a picosecond of them, so the miss is the tree's and not the spares'. On the placement estimate the spine's skew grew from 51.6 to 67.7 ps with the change of the port strips; why that leaf runs late was not read. It is listed in signoff/pending (release_1_3_skew), since a fix needs a new clock tree.
+
+.. list-table:: project checks on the final layouts
+   :header-rows: 1
+
+   * - check
+     - bsc_top
+     - bsc_top_k24
+   * - flat setup at SS, hold at FF
+     - +11.3 ps, +6.4 ps
+     - +37.8 ps, +4.2 ps
+   * - boundary hold at SS and FF
+     - 25.7 ps, 7.3 ps
+     - 56.0 ps, 33.9 ps
+   * - slice input budget, least margin
+     - 8.9 ps (cfg_history_shift of slice 3)
+     - 10.4 ps (in_data of slice 4)
+   * - taps at SS, spread
+     - 272.3 to 276.7 ps, 4.5 ps
+     - 274.0 to 279.0 ps, 5.0 ps
+   * - insertion and skew over both levels at SS
+     - 517.0 ps, 108.5 ps (missed)
+     - 482.4 ps, 76.6 ps
+   * - spine paths, least slack
+     - 84.8 ps (return advance of slice 1); lane 7's port skid path 334.4 ps
+     - 53.2 ps (return advance of slice 0)
+   * - top drop, own check; with the slices
+     - 1.56% VDD, 1.35% VSS; 1.52%, 1.65%
+     - 1.66% VDD, 1.45% VSS; 1.96%, 1.75%
+   * - SLVT flat, flat hold buffers
+     - 19.75%, 2.95%
+     - 3.91%, 2.34%
+   * - scan shift, scan outputs in func, four-state reset, wells, spares
+     - pass; 36 of 36 ``scan_out`` bits constant in func
+     - pass; 36 of 36 constant
+
+The derivative's taps, 24.9 ps apart on its first pass, are now 5.0 ps apart, and its row k24_tap_spread is removed from signoff/pending.
+
 Not run
 -------
 
-NOTRUN
+Not run: ``make views`` at either top, ``--release`` at any level, and the side-by-side ``make signoff`` as one command. The wide-fanout split of the repair rounds did not act on either layout, so it is still seen to work only on the copy of release-1.3-2's routed database.

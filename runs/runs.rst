@@ -1249,3 +1249,36 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - 24,901 synthesized, 28,478 placed
      - \-
      - release_1_3_2.rst
+   * - release-1.3-3
+     - top
+     - make top-gds THREADS=8 TOP_THREADS=8 from f9b0c75 on a new machine, port skid registers in the port strips: routed, two repair rounds, final, GDS, the command and make checks; skew over both levels missed
+     - +11.3
+     - 0
+     - +8.8
+     - 0
+     - 0 (router)
+     - 24,901 synthesized, 28,596 placed
+     - 4,766.3
+     - release_1_3_3.rst
+   * - k24-top-pass-2b
+     - top
+     - bsc_top_k24 from f9b0c75 at 7 threads beside release-1.3-3: routed, two repair rounds, final, GDS, the command (record row written) and make checks-k24, every check passed
+     - +37.8
+     - 0
+     - +6.6
+     - 0
+     - 0 (router)
+     - 24,901 synthesized, 28,636 placed
+     - 4,642.8
+     - release_1_3_3.rst
+   * - slice-rebuild-3
+     - both slices
+     - make gds of bsc_slice (8 threads) and bsc_slice_k24 (4 threads) on a new machine, and the command on each
+     - +88.5, +41.3
+     - 0
+     - +6.4, +4.2
+     - 0
+     - 0
+     - as recorded
+     - 3,994.5, 4,442.3
+     - release_1_3_3.rst
