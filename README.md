@@ -4,7 +4,7 @@ Mazzano-BSC is the uplink beamspace compression engine of a 64T64R radio unit. I
 
 ![routed top: eight slices beside the spine column, lane pins on the north edge, egress on the south edge](runs/pictures/bsc_top_route.png)
 
-This README describes release 1.3, which lays the top out again from RTL that carries release 1.2's TIMING range test and mends two faults of the spine (section Release 1.3). Its sources and flow are those of commits 68ca218 and 7cc2039, and run release-1.3 built them from an empty build folder (runs/release_1_3.rst). The slice is release 1.1's and gave release 1.1's figures again. Release 1.3's top is placed, its clock tree built and routed with no violation, and two of its repair rounds were run in run release-1.3; its third round and its sign-off had not run when these documents were written, so release 1.3's top has no sign-off figures yet. After the second round its setup at SS was -4.6 ps, on the path from `egress_ready` to the egress register, and hold at FF +9.0 ps (runs/release_1_3.rst). The figures in the table below are of release 1.1's layout (run release-1.1, commit 42b5aa4, runs/release_1_1.rst) unless a row names another run; release 1.1's and release 1.2's tops have both faults of the spine. Release 1.2 was a metal-only change of release 1.1's top, built from commit 36a324a (run release-1.2, runs/release_1_2.rst). The K = 24 derivative (`bsc_slice_k24`, `bsc_top_k24`) is not signed off; its section gives its state.
+This README describes release 1.3, which lays the top out again from RTL that carries release 1.2's TIMING range test and mends two faults of the spine (section Release 1.3). Its RTL is that of commit 68ca218 and its flow that of commit f9b0c75, and run release-1.3-3 built it from an empty build folder (runs/release_1_3_3.rst). The slice is release 1.1's and gave release 1.1's figures again. Release 1.3's top passes every item of the sign-off command except the two `tool:` rows that release 1.1's top has too, and every check of the project's own except one: its clock skew over both levels is 108.5 ps against 100 ps, so it is not signed off (section Signed off and open). Rows of the table below that name run release-1.3-3 are of release 1.3's layout; the others are of release 1.1's (run release-1.1, commit 42b5aa4, runs/release_1_1.rst), whose top has both faults of the spine. Release 1.2 was a metal-only change of release 1.1's top, built from commit 36a324a (run release-1.2, runs/release_1_2.rst). The K = 24 derivative (`bsc_slice_k24`, `bsc_top_k24`) is in the same state as release 1.3 without the skew miss; its section gives its figures.
 
 ## Targets
 
@@ -15,41 +15,41 @@ Figures rest on the fakerams' typical-only Liberty wherever SRAM timing enters, 
 | header latency, last sample to section header | 16 cycles | 9 | release-1.1, slice bench |
 | group interval at full load, all lanes in phase | 768 cycles | 768 | release-1.1, top bench |
 | slice cells at K = 12 | about 26,000 | 26,258 synthesized, 27,740 placed | release-1.1 |
-| spine cells | about 16,000 | 24,891 synthesized, 32,579 placed with the tree, repair and spares | release-1.1 |
+| spine cells | about 16,000 | 24,901 synthesized, 28,596 placed, 34,802 in the final layout with the tree, repair and spares | release-1.3-3, checks/figures.tcl |
 | slice utilization at the start of placement | 53% | 53.26%, and 53.46% placed with spares against 53.16% without | release-1.1, tests/check_floorplan.tcl |
 | slice setup at SS, hold at FF, extracted | 0 ps | +88.5 ps, +6.4 ps | release-1.1 |
 | slice clock insertion and skew at SS, extracted | 240 ps, 50 ps | 175.3 ps, 16.5 ps | release-1.1 |
 | slice static drop | 0.5% | 0.39% | release-1.1 |
 | slice hold buffers | 8% of cell area | 2.09% | release-1.1, checks/figures.tcl |
-| SLVT share | 25% of cells | 19.63% slice, 19.44% spine, 19.60% flat | release-1.1, checks/figures.tcl |
-| top setup at SS, hold at FF, extracted | 0 ps | +23.4 ps, +9.3 ps | release-1.1 |
-| top slew, capacitance and fanout | library limits, 320 ps slew at SS | met | release-1.1 |
+| SLVT share | 25% of cells | 19.63% slice, 20.54% spine, 19.75% flat | release-1.3-3, checks/figures.tcl |
+| top setup at SS, hold at FF, extracted | 0 ps | +11.3 ps, +8.8 ps | release-1.3-3 |
+| top slew, capacitance and fanout | library limits, 320 ps slew at SS | met | release-1.3-3 |
 | top clock pin slew at TT | 60 ps | met | release-1.1 |
-| flat setup and hold, both levels, extracted | 0 ps | +23.4 ps, +6.4 ps; every boundary path meets hold, worst 52.0 ps at SS and 28.6 ps at FF | release-1.1, make flat-timing |
-| slice port budgets in every placement | 150 ps outside | met, least margin 4.9 ps (in_*), in_ready 14.6 ps, section_ready 18.3 ps | release-1.1, make flat-timing |
-| tap insertion and spread at SS, extracted | 320 ps, 20 ps | 277.9 to 278.7 ps, 0.8 ps | release-1.1, make clock-figures |
-| insertion and skew over both levels at SS, extracted | 595 ps, 100 ps | at most 484.4 ps, 83.9 ps | release-1.1, make clock-figures |
-| flat hold buffers | 10% of cell area | 2.53% | release-1.1, checks/figures.tcl |
-| top static drop | 2.5% | 1.46% VDD, 1.30% VSS (own check); the command reads 8.07% and 8.31% | release-1.1 |
-| drop over both levels | 3% | 1.53% VDD, 1.65% VSS at the slices' straps with the slice's own drop | release-1.1 |
-| spare groups within 20 um of every point of cell area | 20 um | 20 groups in the slice (0.53% of its cell area), 55 in the spine (1.24%); farthest point 17.3 and 17.4 um | release-1.1, make spares |
-| DRC, ASAP7 deck on samples of windows | no class beyond a stock block's | 0 judged markers in each of five samples a level: 40 of the slice's 198 windows and 346 of the top's 1,728 a sample | release-1.1, default draw and seeds 1 to 4 |
-| power at the workload | none | 393.4 mW at the top, 46.4 mW a slice | release-1.1 |
+| flat setup and hold, both levels, extracted | 0 ps | +11.3 ps, +6.4 ps; every boundary path meets hold, worst 25.7 ps at SS and 7.3 ps at FF | release-1.3-3, make flat-timing |
+| slice port budgets in every placement | 150 ps outside | met, least margin 8.9 ps (in_* and cfg_*), in_ready 26.5 ps, section_ready 16.2 ps | release-1.3-3, make flat-timing |
+| tap insertion and spread at SS, extracted | 320 ps, 20 ps | 272.3 to 276.7 ps, 4.5 ps | release-1.3-3, make clock-figures |
+| insertion and skew over both levels at SS, extracted | 595 ps, 100 ps | at most 517.0 ps; skew 108.5 ps, missed | release-1.3-3, make clock-figures |
+| flat hold buffers | 10% of cell area | 2.95% | release-1.3-3, checks/figures.tcl |
+| top static drop | 2.5% | 1.56% VDD, 1.35% VSS (own check); the command reads 8.07% and 8.31% | release-1.3-3 |
+| drop over both levels | 3% | 1.52% VDD, 1.65% VSS at the slices' straps with the slice's own drop | release-1.3-3 |
+| spare groups within 20 um of every point of cell area | 20 um | 20 groups in the slice (0.53% of its cell area), 55 in the spine; farthest point 17.3 and 17.4 um | release-1.1 and release-1.3-3, make spares |
+| DRC, ASAP7 deck on samples of windows | no class beyond a stock block's | 0 judged markers in each of five samples a level: 40 of the slice's 198 windows and 346 of the top's 1,728 a sample; the default draw passes again on release 1.3's top | release-1.1, default draw and seeds 1 to 4; release-1.3-3, default draw |
+| power at the workload | none | 393.9 mW at the top, 46.4 mW a slice | release-1.3-3 |
 
 The command's drc item runs the deck on a sample of windows of the die, not on the whole layout, and `--seed` draws another sample. Which windows each of a level's five samples took was not read, so they are not counted as covering more than one sample's share of the layout.
 
 ## Signed off and open
 
-Signed off: the slice, with SIGNOFF PASS in every check and with `--release` (run release-1.1, and runs closure-5 to closure-10 and spares-2 before it), and SIGNOFF PASS again on its rebuild in run release-1.3. The top is not signed off. Release 1.3's top has not yet been through the command (signoff/pending, release_1_3_top). In run release-1.1 release 1.1's top passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels, goals and record, and gave SIGNOFF OPEN with only the two items below open. `--release` fails at the top for the same two items, since it counts an open row as a failure. The project's own checks pass on the run: scan shift through all 36 chains, the four-state reset simulation on RTL and netlists, the figures of hold buffers and SLVT, flat timing, the clock figures, the spine's one-cycle paths, the wells, the top's drop and the spares.
+Signed off: the slice, with SIGNOFF PASS in every check and with `--release` (run release-1.1, and runs closure-5 to closure-10 and spares-2 before it), and SIGNOFF PASS again on its rebuilds in runs release-1.3 and release-1.3-3. The top is not signed off. In run release-1.3-3 release 1.3's top passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels and goals, wrote its row of runs/signoff.csv with `--record`, and gave SIGNOFF OPEN with only the two `tool:` items below open, as release 1.1's top did in run release-1.1. The project's own checks pass on that run, scan shift through all 36 chains, the scan outputs held in func, the four-state reset simulation on RTL and netlists, the figures of hold buffers and SLVT, the spine's one-cycle paths, the wells, the top's drop and the spares, except one. Flat timing and the clock figures read a clock skew over both levels of 108.5 ps against 100 ps (signoff/pending, release_1_3_skew). Its late end is one leaf of the spine tree beside slice 3, whose return registers arrive at up to 517.0 ps, and its early end a leaf copy in the north band at 408.5 ps; a fix needs a new clock tree (runs/release_1_3_3.rst).
 
 Open at the top, each in signoff/pending as a fault of the command (`tool:` row) with a check of the project's own that stands in:
 
 | item | the command | stand-in |
 |---|---|---|
-| static drop (ir) | 8.07% on VDD and 8.31% on VSS: it feeds each slice's 73.6 mA into the top's grid at a single M1 node beside the slice's clock pin, also with the slice's M1 and M2 pin shapes taken out (run ir-exp-1) | `make top-ir` (checks/top_ir.py): 1.46% and 1.30% at the top, 1.53% and 1.65% at the slices' straps with the slice's own drop. It spreads each slice's current over the 598 points a rail where the top's vias land on its M5 straps, and fails at 4.11% and 5.03% with every second bump removed (tests/cases/top_ir_half_bumps.toml) |
+| static drop (ir) | 8.07% on VDD and 8.31% on VSS (runs release-1.1 and release-1.3-3): it feeds each slice's 73.6 mA into the top's grid at a single M1 node beside the slice's clock pin, also with the slice's M1 and M2 pin shapes taken out (run ir-exp-1) | `make top-ir` (checks/top_ir.py): 1.56% and 1.35% at the top, 1.52% and 1.65% at the slices' straps with the slice's own drop (run release-1.3-3). It spreads each slice's current over the 598 points a rail where the top's vias land on its M5 straps, and fails at 4.11% and 5.03% with every second bump removed (tests/cases/top_ir_half_bumps.toml) |
 | wells item of lvs | 2,168 n-wells inside the slice outlines reach no tap, while it takes the slice as traced to its pins and not checked inside; the slice cell in the top's GDS equals the slice's GDS, and the slice passes the same item | `make wells` (checks/wells.py): every merged n-well of each final GDS holds n+ tap diffusion, 315 wells and 1,725 taps in the slice, 3,836 wells and 20,782 taps in the top |
 
-Seen and left: the least of the spine's one-cycle paths that cross slice rows is lane 7's port skid valid into its port register, with 33.6 ps (`make spine-paths`, 55.7 ps in closure-10). A NAND2 on that path stands 345 um north of both registers, beside the lane's third row. Slice 0's return advance, which runs from the south band to row 0 in one cycle, has 49.4 ps. The top's Liberty view holds one clock-to-output table for each output, the latest path's, so the earliest `egress_data[0]` leaves 12.0 ps sooner at FF than the view says (run views-4). doc/integration.rst gives the allowance that a chip-level hold check must make. Against closure-10, the last run without spares, the top's setup is 5.7 ps less, on the same path from lane 7's head start to the symbol table's pointer, whose cells zig-zag over 160 um of the spine with no spare group in their way. Boundary hold is 13.3 ps less at SS and 8.6 ps at FF, because the spine's tree below slice 5's tap has one level more (runs/spares_2.rst). Both were left, since each still meets its target with margin and a change would move the layout and the recorded rows again.
+Seen and left: the least of the spine's one-cycle paths that cross slice rows is slice 1's return advance, from the south band to row 0 in one cycle, with 84.8 ps (`make spine-paths`, run release-1.3-3). Lane 7's port skid valid into its port register, 33.6 ps on release 1.1's top, has 334.4 ps now that the port skid registers are placed beside the port register. The top's Liberty view holds one clock-to-output table for each output, the latest path's, so the earliest `egress_data[0]` leaves 12.0 ps sooner at FF than the view says (run views-4). doc/integration.rst gives the allowance that a chip-level hold check must make. The path from lane 7's head start to the symbol table's pointer was the only failing endpoint of the routed release 1.3 top (-14.7 ps), and the first repair round closed it.
 
 Mutants of the top: the top bench catches 29 of 30. The survivor changes the constant of the top-K list's fill test, `filled <= i`, to `i` with bit 0 inverted. It cannot change an output: the fill count is set to 2 by a group's first pair and rises by 2 up to K = 12, so it is always even, and for an even count the two tests agree. This holds only for an even K. Among the control mutants, one that loads the symbol's metric shift on every word but the symbol-start word survives the top bench, because the spine holds `cfg_*` from one symbol start to the next. The slice bench, which changes `cfg_*` between symbol starts, catches it.
 
@@ -60,13 +60,13 @@ Release 1.3 lays the top out again from RTL that carries release 1.2's TIMING ra
 - A symbol that ends after exactly 17 groups on lane 0, or 34 on lane 1, left the lane pipe's single-PRB flag set, so the next symbol's first group was sent as a single-PRB section and the lane then stayed not ready until a reset. The lane pipe now clears the flag with each symbol-start word and sends that word with `in_short` low (rtl/bsc_lane_pipe.sv). The top bench's `range` run now ends lane 0's first symbol after 17 groups and lane 1's after 34 and checks the next symbol's first sections; it ends in BENCH FAIL with the lane pipe of commit 3af42e7 at K = 12 and K = 24 and passes on the mended RTL (run spine-mend-bench-1).
 - The top's place step connected each spine chain's `scan_out` straight to its last flop, so `scan_out[35:32]` followed functional registers in func. Each spine chain now ends in an AND with `scan_en` (flow/bsc_top/place.tcl), as the RTL gates the slices' chains. `make scan-func` (checks/scan_func.py) holds all 36 bits of the top's layout netlist constant in func while `scan_in` toggles; it fails on the placement that the place step of commit 3af42e7 writes (run scan-func-1).
 
-The range test, its model, cases and bench runs and its part of the interface manual are now in the tree (rtl/, model/, tests/, tb/, doc/interface.rst). The slice is release 1.1's: its RTL, flow and layout are unchanged, and its rebuild in run release-1.3 gave SIGNOFF PASS with every figure of its row in runs/signoff.csv. Ports, pins, outline, bumps and the clock tree's shape are release 1.1's.
+The range test, its model, cases and bench runs and its part of the interface manual are now in the tree (rtl/, model/, tests/, tb/, doc/interface.rst). The slice is release 1.1's: its RTL, flow and layout are unchanged, and its rebuild in run release-1.3 gave SIGNOFF PASS with every figure of its row in runs/signoff.csv. Ports, pins, outline, bumps and the clock tree's shape are release 1.1's. The floorplan now keeps each lane's port skid register in the port strip beside its slice with the port register that it feeds, since the placer had drawn lane 7's two slice rows north and its path missed setup after every repair round (runs/release_1_3_2.rst, runs/release_1_3_3.rst).
 
 ## Derivative at K = 24
 
-The derivative keeps the 24 strongest beams of each group and carries release 1.3's function as RTL, the range test and both mends of the spine included. `make k24-source` writes its sources into build/k24/src from the tree's, renames `bsc_slice` to `bsc_slice_k24` (K = 24 by default) and `bsc_top` to `bsc_top_k24`, and applies the patches in k24/. It has its own design files (designs/bsc_slice_k24.json, designs/bsc_top_k24.json), case folder, sign-off configurations (signoff/bsc_slice_k24.toml, signoff/bsc_top_k24.toml, with the locked limits of the same names) and build folders, and is built from the same flow and checks as the release (flow/bsc_slice_k24, flow/bsc_top_k24, k24/*.mk). The plan's section Derivative at K = 24 derives its sizes, and the interface manual gives what changes for a user. Its runs are recorded in runs/k24_first_pass.rst and runs/release_1_3.rst.
+The derivative keeps the 24 strongest beams of each group and carries release 1.3's function as RTL, the range test and both mends of the spine included. `make k24-source` writes its sources into build/k24/src from the tree's, renames `bsc_slice` to `bsc_slice_k24` (K = 24 by default) and `bsc_top` to `bsc_top_k24`, and applies the patches in k24/. It has its own design files (designs/bsc_slice_k24.json, designs/bsc_top_k24.json), case folder, sign-off configurations (signoff/bsc_slice_k24.toml, signoff/bsc_top_k24.toml, with the locked limits of the same names) and build folders, and is built from the same flow and checks as the release (flow/bsc_slice_k24, flow/bsc_top_k24, k24/*.mk). The plan's section Derivative at K = 24 derives its sizes, and the interface manual gives what changes for a user. Its runs are recorded in runs/k24_first_pass.rst, runs/release_1_3.rst and runs/release_1_3_3.rst.
 
-The derivative is not signed off. Its slice is unchanged: the RTL of the slice and its layout flow are those of the first pass, which gave SIGNOFF PASS in run k24-slice-record-1 and wrote its row of runs/signoff.csv. Timed at SS with 5% OCV, the candidates' key paths keep 81.5 ps at placement and 41.3 ps after routing and the list's loop 259.0 and 223.9 ps, and its synthesis maps to LVT and RVT only, since SLVT took 27.7% of the cells at the first synthesis. The first pass's top (run k24-top-signoff-1, flow of commit c4fe27a) has both faults of the spine, missed the tap spread (24.9 ps) and has no row in runs/signoff.csv; its figures below are of that layout. The second pass of the top, from the mended RTL and with the upright straps counted from release 1.1's die middle, ran beside release 1.3's top (runs/release_1_3.rst): global routing kept the tree's rule on every net, and the routed top met setup by 12.0 ps and hold by 0.6 ps before its repair rounds.
+The derivative is not signed off. Its slice is unchanged: the RTL of the slice and its layout flow are those of the first pass, which gave SIGNOFF PASS in run k24-slice-record-1 and wrote its row of runs/signoff.csv. Timed at SS with 5% OCV, the candidates' key paths keep 81.5 ps at placement and 41.3 ps after routing and the list's loop 259.0 and 223.9 ps, and its synthesis maps to LVT and RVT only, since SLVT took 27.7% of the cells at the first synthesis. The second pass of the top, from the mended RTL, with the upright straps counted from release 1.1's die middle and the port skid registers in the port strips, was laid out at 7 threads beside release 1.3's top in run release-1.3-3. The command passed every item but the two `tool:` rows, as at release 1.3's top, after its run wrote the top's row of runs/signoff.csv, and every check of the project's own passed (`make checks-k24`), the tap spread of 5.0 ps included. The derivative is therefore in release 1.3's state without its skew miss: not signed off only because of the two `tool:` rows. The figures below of the top are of the second pass; the first pass (run k24-top-signoff-1) had both faults of the spine and missed the tap spread with 24.9 ps.
 
 | figure | limit | derivative | run |
 |---|---|---|---|
@@ -79,13 +79,13 @@ The derivative is not signed off. Its slice is unchanged: the RTL of the slice a
 | clock insertion and skew at SS | 240 ps, 50 ps | 176.9 ps, 18.9 ps | k24-slice-signoff-1 |
 | SLVT share, hold buffers | 25%, 8% | 1.53%, 1.85% | checks/figures.tcl on k24-slice-route-1 |
 | static drop | 0.5% | 0.31% | k24-slice-signoff-1 |
-| die of the top | none yet | 244.512 x 712.8 um (174,288 um2) | k24-top-route-1 |
-| top setup at SS, hold at FF, extracted | 0 ps | +14.1 ps, +5.8 ps | k24-top-signoff-1 |
-| flat setup, hold at FF; boundary hold at SS and FF | 0 ps | +17.7 ps, +4.2 ps; 62.8 ps and 33.1 ps | k24-checks-1, make checks-k24 |
-| tap insertion and spread at SS | 320 ps, 20 ps | 324.1 to 348.9 ps, 24.9 ps (missed) | k24-checks-1 |
-| insertion and skew over both levels at SS | 595 ps, 100 ps | 547.1 ps, 96.4 ps | k24-checks-1 |
-| top drop, own check | 2.5%, 3% with the slices | 1.46% VDD, 1.32% VSS; worst east slice 1.46%; 1.76% and 1.62% with the slices | k24-checks-1 |
-| SLVT flat, flat hold buffers | 25%, 10% | 3.44%, 2.34% | k24-checks-1 |
+| die of the top | none yet | 244.512 x 712.8 um (174,288 um2) | k24-top-route-1, release-1.3-3 |
+| top setup at SS, hold at FF, extracted | 0 ps | +37.8 ps, +6.6 ps | release-1.3-3 |
+| flat setup, hold at FF; boundary hold at SS and FF | 0 ps | +37.8 ps, +4.2 ps; 56.0 ps and 33.9 ps | release-1.3-3, make checks-k24 |
+| tap insertion and spread at SS | 320 ps, 20 ps | 274.0 to 279.0 ps, 5.0 ps | release-1.3-3 |
+| insertion and skew over both levels at SS | 595 ps, 100 ps | 482.4 ps, 76.6 ps | release-1.3-3 |
+| top drop, own check | 2.5%, 3% with the slices | 1.66% VDD, 1.45% VSS; worst east slice 1.66%; 1.96% and 1.75% with the slices | release-1.3-3 |
+| SLVT flat, flat hold buffers | 25%, 10% | 3.91%, 2.34% | release-1.3-3 |
 
 Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for the release. What stays open for the derivative is listed in signoff/pending under its names.
 
@@ -103,8 +103,8 @@ Release 1.2's metal change is kept in the tree but is outside the build and CI: 
 
 ## Releases
 
-- 1.3, sources and flow of commits 68ca218 and 7cc2039 (run release-1.3): release 1.2's range test as RTL, the lane pipe's single-PRB flag cleared with each symbol start, and the spine's scan outputs held in func; the top laid out again. Slice signed off again; top laid out through two repair rounds, not signed off.
-- K = 24 derivative, first pass from commit c4fe27a (runs k24-slice-record-1, k24-top-signoff-1, k24-checks-1): RTL frozen, slice signed off, top not signed off; second pass of the top on release 1.3's RTL begun in run release-1.3.
+- 1.3, RTL of commit 68ca218 and flow of commit f9b0c75 (run release-1.3-3): release 1.2's range test as RTL, the lane pipe's single-PRB flag cleared with each symbol start, and the spine's scan outputs held in func; the top laid out again with the port skid registers beside their slices. Slice signed off again; the top SIGNOFF OPEN on the two `tool:` rows and missing the skew over both levels by 8.5 ps, not signed off.
+- K = 24 derivative, first pass from commit c4fe27a (runs k24-slice-record-1, k24-top-signoff-1, k24-checks-1): RTL frozen, slice signed off; second pass of the top on release 1.3's RTL and flow in run release-1.3-3, SIGNOFF OPEN on the two `tool:` rows with every project check passed, not signed off.
 - 1.2, built from commit 36a324a (run release-1.2): the TIMING range test as a metal-only change of release 1.1's top from 15 spine spares, open at the top on the same two `tool:` rows. Its scripts run at commit 3af42e7.
 - 1.1, built from commit 42b5aa4 (run release-1.1): spare groups at both levels for metal-only changes, and the top closed with only the two `tool:` rows open.
 - 1.0, commit 9ebf401: the slice signed off; the top built with its clock H-tree, missing setup inside the spine (run closure-5).
