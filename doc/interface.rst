@@ -150,7 +150,7 @@ The payload is a byte string, each beam's bytes after the previous beam's. Byte 
 Group acceptance
 ----------------
 
-A slice writes group ``n`` of its lane into one bank of its sample store while it reads group ``n-1`` from the other. It holds the last word of a group (``in_ready`` low while ``in_last`` is offered) until the last word of the previous group's section has been accepted at its section port. ``in_ready`` is high again from the second edge after that word is accepted. Every other word is accepted in the cycle in which it is offered, outside reset. A single-PRB group that follows a full group can therefore be held for some hundreds of cycles. With a fair share of the egress and full groups the hold never occurs.
+A slice writes group ``n`` of its lane into one bank of its sample store while it reads group ``n-1`` from the other. It holds the last word of a group (``in_ready`` low while ``in_last`` is offered) until the last word of the previous group's section has been accepted at its section port. ``in_ready`` is high again from the second edge after that word is accepted. Every other word is accepted in the cycle in which it is offered, outside reset. A single-PRB group that follows a full group can therefore be held for some hundreds of cycles. At the top the lane takes the held word and the next group's first three words, then holds ``lane_ready`` low until the hold ends. With a fair share of the egress and full groups the hold never occurs.
 
 The section header of a group is offered at most 16 cycles after the group's last word is accepted, while ``section_ready`` is high. At the top, with ``egress_ready`` high and no other slice sending, the header leaves the egress 10 cycles after it leaves the slice, at most 26 cycles after the group's last word is accepted at the lane. With ``section_ready`` high, a full-load lane of full groups sends one group every 768 cycles.
 

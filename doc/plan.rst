@@ -321,7 +321,7 @@ The derivative ``bsc_slice_k24`` and ``bsc_top_k24`` keeps the 24 strongest beam
 
 K is set in ``bsc_slice_k24`` and reaches ``bsc_topk`` (list length and fill count) and ``bsc_section_tx`` (beam count in the header, payload length). The readout walks the 24 beams of the mask and reads 576 sample words, which fits the 768 cycles of the double buffer. The BFP, the history, the energy unit and the spine do not depend on K. The header carries K in its beam count field, so a user reads 24 there.
 
-The header latency plan is release 1.1's, since the list's insertion still takes one cycle and the mask one more, and no stage is added: 9 cycles from the accepted last word, against the 16-cycle bound. When all eight lanes end their groups together each slice drains its section at the fair eighth of the egress in about 680 of the 768 cycles. A single-PRB group that follows a full group is held until the previous section has left, for up to about 300 cycles at K = 24, and the slice still takes under 768 cycles from the group's first word to its accepted last word. At the top the hold shows as a stall of the next group's words rather than of the held word, and the cycles at the lane from one group's first word to the next group's first word stay under 768 around it.
+The header latency plan is release 1.1's, since the list's insertion still takes one cycle and the mask one more, and no stage is added: 9 cycles from the accepted last word, against the 16-cycle bound. When all eight lanes end their groups together each slice drains its section at the fair eighth of the egress in about 680 of the 768 cycles. A single-PRB group that follows a full group is held until the previous section has left, for up to about 300 cycles at K = 24, and the slice still takes under 768 cycles from the group's first word to its accepted last word. At the top the hold shows as a stall of the next group's words rather than of the held word, so at the lane the next group takes up to about 1,080 cycles from its first word to the following group's first word, and the two groups together take under 2 x 768 cycles.
 
 The list grows from 12 to 24 entries. Its loop (an entry's key, the compares with the two candidates, the shift select of that entry and of the two above it, back to the entry) does not lengthen, but each candidate key now drives 25 comparators and the list covers twice the area. The first synthesis with LVT, RVT and SLVT cells gave 27.7% SLVT (run k24-synth-1), over the 25% cap, so the derivative slice is mapped with LVT and RVT only, and repair may add SLVT where a path fails. Timed at SS with 5% OCV, 30 ps of uncertainty, scan flops and clock gates, the candidates' key paths keep 81.5 ps at placement and the loop 259.0 ps, while the slice's worst path (72.9 ps) lies in the energy unit (run k24-place-2), so neither a copy of the key registers nor an earlier ordering of the pair was needed.
 

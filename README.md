@@ -72,7 +72,7 @@ The derivative is not signed off. Its slice is unchanged: the RTL of the slice a
 |---|---|---|---|
 | header latency | 16 cycles | 9 | k24-slice-signoff-1, slice bench |
 | group interval at full load, all lanes in phase | 768 cycles | 768, `lane_ready` never low inside a symbol | k24-function-1, top bench |
-| single-PRB group after a full group: cycles from its first word to its accepted last word (slice); at the lane from one group's first word to the next group's first word (top) | 768 cycles | 603 (slice), 690 (top) | k24-function-1 |
+| single-PRB group after a full group: cycles from its first word to its accepted last word (slice, `section_ready` held high and high one cycle in four); at the lane, cycles from its first word to its last word plus the cycles that `lane_ready` is low in the next group (top) | 768 cycles | 603 and 700 (slice), 690 (top) | k24-function-1 |
 | cells synthesized, placed | 60,000 (locked) | 29,846, 31,184 | k24-synth-2, k24-slice-signoff-1 |
 | outline | 53% at the start of placement | 107.136 x 170.64 um (18,281.7 um2), 52.97% | k24-place-2, tests/check_floorplan.tcl |
 | setup at SS, hold at FF, extracted | 0 ps | +41.3 ps, +4.2 ps | k24-slice-signoff-1 |
