@@ -273,7 +273,11 @@ proc nominal_arrival {pin corner} {
 }
 
 # mean of the nominal arrivals and the latest late arrival of a set of pins
-proc arrival_summary {pins corner} {
+# with estimate set, on a new estimate of every net
+proc arrival_summary {pins corner {estimate 0}} {
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   sta::worst_slack_cmd max
   set sum 0.0
   set latest 0.0
@@ -296,6 +300,11 @@ set insertion_limit 595
 set insertion_margin 20
 set delay_cell BUFx2_ASAP7_75t_R
 set delay_limit 16
+# whole stages while a whole stage is still short of the target, then
+# stages of a faster cell, which stop within half their own step of it. One
+# step of about 25 ps had left slice 3's partition 10.7 ps late (run
+# release-1.3-3).
+set fine_delay_cell BUFx2_ASAP7_75t_SL
 set balance {}
 dict for {slice pins} $partitions {
   set index [lindex [split $slice _] end]
@@ -305,20 +314,21 @@ dict for {slice pins} $partitions {
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   sta::worst_slack_cmd max
   set target [expr {[nominal_arrival $slice/clk slow] + $slice_middle}]
-  lassign [arrival_summary $pins slow] mean latest
+  lassign [arrival_summary $pins slow 1] mean latest
   set before $mean
-  set step 25.0
   set stages 0
-  while {$target - $mean > $step / 2.0 && $latest + $step <= $insertion_limit - $insertion_margin} {
-    if {$stages == $delay_limit} {
-      error "$net: $stages delay buffers leave the spine [format %.1f [expr {$target - $mean}]] ps early"
+  foreach {cell step fill} [list $delay_cell 25.0 1.0 $fine_delay_cell 12.0 0.5] {
+    while {$target - $mean > $step * $fill && $latest + $step <= $insertion_limit - $insertion_margin} {
+      if {$stages == $delay_limit} {
+        error "$net: $stages delay buffers leave the spine [format %.1f [expr {$target - $mean}]] ps early"
+      }
+      insert_buffer -net $net -buffer_cell $cell -location $location \
+        -buffer_name htree_delay_${index}_$stages -net_name clock_delay_${index}_$stages
+      incr stages
+      set previous $mean
+      lassign [arrival_summary $pins slow 1] mean latest
+      set step [expr {max($mean - $previous, 5.0)}]
     }
-    insert_buffer -net $net -buffer_cell $delay_cell -location $location \
-      -buffer_name htree_delay_${index}_$stages -net_name clock_delay_${index}_$stages
-    incr stages
-    set previous $mean
-    lassign [arrival_summary $pins slow] mean latest
-    set step [expr {max($mean - $previous, 5.0)}]
   }
   lappend balance [list $slice $target $before $mean $latest $stages]
 }
@@ -492,6 +502,121 @@ utl::report "tree buffers left without registers by the port leaves and removed:
 detailed_placement
 estimate_parasitics -placement
 
+# leaf trim
+# the leaves of a partition differ by branch wire and load. In run
+# release-1.3-3 the leaf at the end of a 150 um branch in slice 3's partition
+# came 30 ps after the others and set a skew of 108.5 ps over both levels.
+# Every leaf of the spine and port trees therefore takes the buffer that
+# brings the mean arrival of its registers nearest its target. A swap drops
+# the estimate of the nets on the cell, so each candidate is timed on all
+# leaves at once after a new estimate. A larger leaf loads its branch, so the
+# choice is made three times.
+set trim_cells {
+  BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+}
+set trim_slew 50.0
+set spine_targets {}
+foreach item $balance {
+  dict set spine_targets [lindex $item 0] [lindex $item 1]
+}
+set port_targets {}
+foreach item $port_balance {
+  dict set port_targets [lindex $item 0] [lindex $item 3]
+}
+set trim_leaves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clkbuf_leaf_\d+_clock_spine_(\d+)(_copy_\d+)?$} $name -> index]} {
+    set target [dict get $spine_targets u_slice_$index]
+  } elseif {[regexp {^clkbuf_port_(\d+)_\d+$} $name -> index]} {
+    set target [dict get $port_targets u_slice_$index]
+  } else {
+    continue
+  }
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $pins] > 0} {
+    lappend trim_leaves [list $inst $target $pins [[$inst getMaster] getName]]
+  }
+}
+
+# per leaf: input arrival, delay to the mean of its registers, latest
+# register after the input, output slew
+proc leaf_timing {leaves} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set found {}
+  foreach leaf $leaves {
+    lassign $leaf inst target pins
+    set input [nominal_arrival [$inst getName]/A slow]
+    lassign [arrival_summary $pins slow] mean latest
+    set slew [expr {[get_property [get_pins [$inst getName]/Y] slew_max] + 0.0}]
+    lappend found [list $input [expr {$mean - $input}] [expr {$latest - $input}] $slew]
+  }
+  return $found
+}
+
+proc trim_errors {leaves timing} {
+  set errors {}
+  foreach leaf $leaves times $timing {
+    lassign $times input delay
+    lappend errors [expr {abs($input + $delay - [lindex $leaf 1])}]
+  }
+  return [lsort -real $errors]
+}
+
+set trim_start [leaf_timing $trim_leaves]
+set trim_table {}
+foreach cell $trim_cells {
+  set master [[ord::get_db] findMaster $cell]
+  foreach leaf $trim_leaves {
+    [lindex $leaf 0] swapMaster $master
+  }
+  dict set trim_table $cell [leaf_timing $trim_leaves]
+}
+set trim_timing $trim_start
+set trim_changed 0
+foreach pass {1 2 3} {
+  set trim_changed 0
+  set index 0
+  foreach leaf $trim_leaves times $trim_timing start $trim_start {
+    lassign $leaf inst target pins original
+    set input [lindex $times 0]
+    set slew_cap [expr {max($trim_slew, [lindex $start 3])}]
+    set best ""
+    foreach cell $trim_cells {
+      lassign [lindex [dict get $trim_table $cell] $index] trial_input delay late slew
+      if {$slew > $slew_cap || $input + $late > $insertion_limit - $insertion_margin} continue
+      set error [expr {abs($input + $delay - $target)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $cell $error]
+      }
+    }
+    if {$best eq ""} {
+      set best [list $original 0]
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    if {[lindex $best 0] ne $original} {
+      incr trim_changed
+    }
+    incr index
+  }
+  set trim_timing [leaf_timing $trim_leaves]
+}
+detailed_placement
+set trim_timing [leaf_timing $trim_leaves]
+set before [trim_errors $trim_leaves $trim_start]
+set after [trim_errors $trim_leaves $trim_timing]
+set trim_report [format "leaf trim: %d leaves, %d on another buffer; distance of the mean from the target, median and largest: %.1f and %.1f ps before, %.1f and %.1f ps after" \
+  [llength $trim_leaves] $trim_changed [lindex $before [expr {[llength $before] / 2}]] [lindex $before end] \
+  [lindex $after [expr {[llength $after] / 2}]] [lindex $after end]]
+utl::report $trim_report
+
 set delay_buffers {}
 foreach inst [$block getInsts] {
   if {[string match htree_delay_* [$inst getName]]} {
@@ -552,6 +677,7 @@ set taps [lsort -real $taps]
 lappend report [format "  spread     %7.1f" [expr {[lindex $taps end] - [lindex $taps 0]}]]
 lappend report [format "slice view %s: clock tree path %.1f to %.1f ps, middle %.1f" \
   [file tail $slice_lib] {*}$slice_tree $slice_middle]
+lappend report $trim_report
 lappend report "spine partitions, SS (ps): target mean, mean before and after the delay buffers, latest after"
 foreach item $balance {
   lassign $item slice target before after latest stages
