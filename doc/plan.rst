@@ -135,7 +135,7 @@ One clock ``clk`` at 1.0 GHz enters at the middle of the north edge. A generated
    skew over every flop and macro of both levels                100 ps
    ============================================================ ============
 
-The generator is flow/htree.py. It reads the die, the ``clk`` pin and the eight slice clock pins from the placed database and writes the tree as plain OpenROAD commands: a root below the pin, two repeaters down the trunk to a centre buffer, a split up and down through one repeater each to two branch nodes, a second split to one buffer at the height of each row's clock pins, and two leaves at each tap, 28 buffers in all. No wire between buffers is longer than 120 um, and the trunk is routed on M6 and M7 only. Global routing does not hold these nets to M6 and M7 in every case, and in run lane-ready-1 it put 85 um of the row 0 branch on M5, which made the row 0 taps about 15 ps later than the others. The top's global-route stage therefore replaces the guides of every net under the tree's rule with its own: a via stack at each pin, M7 along the driver's column and M6 along each load's row. The trunk runs 2.7 um west of the branches, so that no column of global-route cells holds more than two of these nets with their double spacing. The spine's registers hang on the leaf of the nearest tap and get their local trees from the tree builder. The builder's clusters of the south band reached into the row above, and one BUFx8 leaf drove 14 registers over 128 um with 99 ps of clock slew at TT (run top-exp-1), so every register more than 30 um from its leaf buffer is moved to a copy of that buffer on the same input net, placed among at most 15 such registers. Delay buffers between each spine leaf and its local tree bring the spine's registers toward the middle of the slice's clock latency, so that boundary paths have hold and setup margin in both directions, and stop 20 ps short of the 595 ps limit. With placement parasitics at SS the taps arrive at 291 ps within 0.3 ps (run top-cts-1). The lane port registers, the 68 registers of each lane that drive the slice's lane inputs, get a tree of their own under the same spine leaf: a root and one BUFx8 leaf for every 15 of them, delayed with BUFx2 stages to 10 ps past the slice registers' late clock arrival (the view's longest clock tree path). A later clock gives the slice's ``in_ready`` more time to reach the 67 load enables of these registers and the lane inputs less. At 15 ps the lane inputs missed their budget by 3.4 ps in flat timing while ``in_ready`` kept 17.0 ps, and these registers were the latest in the design, with a skew of 97.3 ps (run lane-ready-1). A stage is about 25 ps, so the stage stops at the last one that brings the registers within half a stage of the target, and the root buffer's size and threshold voltage are then chosen to come closest (within 6.0 ps in run top-budget-3).
+The generator is flow/htree.py. It reads the die, the ``clk`` pin and the eight slice clock pins from the placed database and writes the tree as plain OpenROAD commands: a root below the pin, two repeaters down the trunk to a centre buffer, a split up and down through one repeater each to two branch nodes, a second split to one buffer at the height of each row's clock pins, and two leaves at each tap, 28 buffers in all. No wire between buffers is longer than 120 um, and the trunk is routed on M6 and M7 only. Global routing does not hold these nets to M6 and M7 in every case, and in run lane-ready-1 it put 85 um of the row 0 branch on M5, which made the row 0 taps about 15 ps later than the others. The top's global-route stage therefore replaces the guides of every net under the tree's rule with its own: a via stack at each pin, M7 along the driver's column and M6 along each load's row. The trunk runs 2.7 um west of the branches, so that no column of global-route cells holds more than two of these nets with their double spacing. The spine's registers hang on the leaf of the nearest tap and get their local trees from the tree builder. The builder's clusters of the south band reached into the row above, and one BUFx8 leaf drove 14 registers over 128 um with 99 ps of clock slew at TT (run top-exp-1), so every register more than 30 um from its leaf buffer is moved to a copy of that buffer on the same input net, placed among at most 15 such registers. Delay buffers between each spine leaf and its local tree bring the spine's registers toward the middle of the slice's clock latency, so that boundary paths have hold and setup margin in both directions, and stop 20 ps short of the 595 ps limit. Whole BUFx2 stages go in while a whole stage is still short of the partition's target, then faster BUFx2 SL stages until it is within half of one, and each stage is timed on a new parasitic estimate. With placement parasitics at SS the taps arrive at 291 ps within 0.3 ps (run top-cts-1). The lane port registers, the 68 registers of each lane that drive the slice's lane inputs, get a tree of their own under the same spine leaf: a root and one BUFx8 leaf for every 15 of them, delayed with BUFx2 stages to 10 ps past the slice registers' late clock arrival (the view's longest clock tree path). A later clock gives the slice's ``in_ready`` more time to reach the 67 load enables of these registers and the lane inputs less. At 15 ps the lane inputs missed their budget by 3.4 ps in flat timing while ``in_ready`` kept 17.0 ps, and these registers were the latest in the design, with a skew of 97.3 ps (run lane-ready-1). A stage is about 25 ps, so the stage stops at the last one that brings the registers within half a stage of the target, and the root buffer's size and threshold voltage are then chosen to come closest (within 6.0 ps in run top-budget-3). Last, every leaf of the spine and port trees takes, from nine buffers between BUFx3 R and BUFx16f SL, the one that brings the mean clock arrival of its registers nearest its target, without passing 50 ps of clock slew or the slew of the leaf that it replaces. The leaves of one partition otherwise differ by their branch wire and load, and in run release-1.3-3 one leaf at the end of a 150 um branch came 30 ps after the rest of its partition. In run release-1.3-4 the stages and the leaves took the spine's registers from 449.3 to 516.9 ps to 459.9 to 500.8 ps, late at SS on the placement estimate.
 
 The slice builds its own tree in flow/bsc_slice/clock.tcl rather than with the tree builder, which had put its branch points into the bank rows, where the legalizer moved them to the west strip and left branches of different depth. Every clock gate is copied once for each group of at most 12 of its registers, split by location into groups of equal size, and the registers on the free clock get one BUFx8 leaf buffer for each group of at most 15. Each fakeram gets a BUFx16f at the band end of its pin channel. Above these leaf drivers the script builds four levels of BUFx12, each splitting its group in four by location, and a BUFx16f root at the clock pin drives the trunk to the top node. Every flop and macro sits below the root, the four tree levels and its leaf driver. The leaf drivers carry different loads (12 flops, 15 flops or one macro pin), so equal depth does not by itself give equal delay. The stage therefore measures the arrival at every sink after the tree, feeds a fakeram that arrives more than 15 ps after the registers' mean one level higher, and warns when insertion or skew is over its budget. With the north macros mirrored no fakeram needs it. Extracted at SS, the slice's tree reaches its flops and macros 175 ps after the slice's clock pin with 18 ps of skew (run slice-signoff-5). Over both levels, extracted at SS, the taps arrive at 276.0 to 282.4 ps, a spread of 6.4 ps, the latest flop or macro at 486.7 ps, and the skew is 72.0 ps (run closure-5).
 
