@@ -1282,3 +1282,36 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - as recorded
      - 3,994.5, 4,442.3
      - release_1_3_3.rst
+   * - release-1.3-4
+     - top
+     - make top-gds THREADS=8 TOP_THREADS=8 from b3173fe on a new machine, finer partition stages and leaf trim in the tree: routed, repair round 1; skew over both levels 96.5 ps on the routed database (probe); rounds unfinished at the session's end
+     - -20.6
+     - -38.9
+     - +8.9
+     - 0
+     - 0 (router)
+     - 24,901 synthesized, 28,596 placed
+     - \-
+     - release_1_3_4.rst
+   * - k24-top-pass-3
+     - top
+     - bsc_top_k24 from b3173fe at 7 threads beside release-1.3-4: routed, repair round 1 begun; unfinished at the session's end
+     - -15.2
+     - -121.6
+     - +5.3
+     - 0
+     - 0 (router)
+     - 24,901 synthesized, 28,636 placed
+     - \-
+     - release_1_3_4.rst
+   * - slice-rebuild-4
+     - both slices
+     - make gds of bsc_slice (8 threads) and bsc_slice_k24 (4 threads) on a new machine, and the command on each
+     - +88.5, +41.3
+     - 0
+     - +6.4, +4.2
+     - 0
+     - 0
+     - as recorded
+     - 3,994.5, 4,442.3
+     - release_1_3_4.rst

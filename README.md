@@ -6,6 +6,8 @@ Mazzano-BSC is the uplink beamspace compression engine of a 64T64R radio unit. I
 
 This README describes release 1.3, which lays the top out again from RTL that carries release 1.2's TIMING range test and mends two faults of the spine (section Release 1.3). Its RTL is that of commit 68ca218 and its flow that of commit f9b0c75, and run release-1.3-3 built it from an empty build folder (runs/release_1_3_3.rst). The slice is release 1.1's and gave release 1.1's figures again. Release 1.3's top passes every item of the sign-off command except the two `tool:` rows that release 1.1's top has too, and every check of the project's own except one: its clock skew over both levels is 108.5 ps against 100 ps, so it is not signed off (section Signed off and open). Rows of the table below that name run release-1.3-3 are of release 1.3's layout; the others are of release 1.1's (run release-1.1, commit 42b5aa4, runs/release_1_1.rst), whose top has both faults of the spine. Release 1.2 was a metal-only change of release 1.1's top, built from commit 36a324a (run release-1.2, runs/release_1_2.rst). The K = 24 derivative (`bsc_slice_k24`, `bsc_top_k24`) is in the same state as release 1.3 without the skew miss; its section gives its figures.
 
+The flow at commit b3173fe builds the top's clock tree differently, to mend the skew miss: finer delay stages for each spine partition and a trim of every leaf buffer to its registers' target (doc/plan.rst, Clock). Run release-1.3-4 took both tops through routing with it. On the routed release top, before its repair rounds, the project's clock-figures script read a skew over both levels of 96.5 ps and an insertion of at most 510.0 ps, with the repair stage's own extraction. Setup was -20.6 ps after the first repair round, and neither top's repair rounds, nor the command or the project's checks on them, had ended when that run stopped (runs/release_1_3_4.rst). No final database of that tree has been judged yet, so the figures below are of release-1.3-3's layout.
+
 ## Targets
 
 Figures rest on the fakerams' typical-only Liberty wherever SRAM timing enters, so such figures are estimates. Power and drop count the fakerams' Liberty power (36.7 mW of the slice's 46.4 mW), more than the 14 mW a slice that the specification gives for its eight macros. Run names refer to runs/runs.rst.
@@ -28,7 +30,7 @@ Figures rest on the fakerams' typical-only Liberty wherever SRAM timing enters, 
 | flat setup and hold, both levels, extracted | 0 ps | +11.3 ps, +6.4 ps; every boundary path meets hold, worst 25.7 ps at SS and 7.3 ps at FF | release-1.3-3, make flat-timing |
 | slice port budgets in every placement | 150 ps outside | met, least margin 8.9 ps (in_* and cfg_*), in_ready 26.5 ps, section_ready 16.2 ps | release-1.3-3, make flat-timing |
 | tap insertion and spread at SS, extracted | 320 ps, 20 ps | 272.3 to 276.7 ps, 4.5 ps | release-1.3-3, make clock-figures |
-| insertion and skew over both levels at SS, extracted | 595 ps, 100 ps | at most 517.0 ps; skew 108.5 ps, missed | release-1.3-3, make clock-figures |
+| insertion and skew over both levels at SS, extracted | 595 ps, 100 ps | at most 517.0 ps; skew 108.5 ps, missed. With the tree of commit b3173fe, on the routed top before repair: 510.0 ps, 96.5 ps | release-1.3-3, make clock-figures; release-1.3-4, checks/clock_figures.tcl on the routed database |
 | flat hold buffers | 10% of cell area | 2.95% | release-1.3-3, checks/figures.tcl |
 | top static drop | 2.5% | 1.56% VDD, 1.35% VSS (own check); the command reads 8.07% and 8.31% | release-1.3-3 |
 | drop over both levels | 3% | 1.52% VDD, 1.65% VSS at the slices' straps with the slice's own drop | release-1.3-3 |
@@ -40,7 +42,7 @@ The command's drc item runs the deck on a sample of windows of the die, not on t
 
 ## Signed off and open
 
-Signed off: the slice, with SIGNOFF PASS in every check and with `--release` (run release-1.1, and runs closure-5 to closure-10 and spares-2 before it), and SIGNOFF PASS again on its rebuilds in runs release-1.3 and release-1.3-3. The top is not signed off. In run release-1.3-3 release 1.3's top passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels and goals, wrote its row of runs/signoff.csv with `--record`, and gave SIGNOFF OPEN with only the two `tool:` items below open, as release 1.1's top did in run release-1.1. The project's own checks pass on that run, scan shift through all 36 chains, the scan outputs held in func, the four-state reset simulation on RTL and netlists, the figures of hold buffers and SLVT, the spine's one-cycle paths, the wells, the top's drop and the spares, except one. Flat timing and the clock figures read a clock skew over both levels of 108.5 ps against 100 ps (signoff/pending, release_1_3_skew). Its late end is one leaf of the spine tree beside slice 3, whose return registers arrive at up to 517.0 ps, and its early end a leaf copy in the north band at 408.5 ps; a fix needs a new clock tree (runs/release_1_3_3.rst).
+Signed off: the slice, with SIGNOFF PASS in every check and with `--release` (run release-1.1, and runs closure-5 to closure-10 and spares-2 before it), and SIGNOFF PASS again on its rebuilds in runs release-1.3 and release-1.3-3. The top is not signed off. In run release-1.3-3 release 1.3's top passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels and goals, wrote its row of runs/signoff.csv with `--record`, and gave SIGNOFF OPEN with only the two `tool:` items below open, as release 1.1's top did in run release-1.1. The project's own checks pass on that run, scan shift through all 36 chains, the scan outputs held in func, the four-state reset simulation on RTL and netlists, the figures of hold buffers and SLVT, the spine's one-cycle paths, the wells, the top's drop and the spares, except one. Flat timing and the clock figures read a clock skew over both levels of 108.5 ps against 100 ps (signoff/pending, release_1_3_skew). Its late end is one leaf of the spine tree beside slice 3, whose return registers arrive at up to 517.0 ps, and its early end a leaf copy in the north band at 408.5 ps; a fix needs a new clock tree (runs/release_1_3_3.rst). The tree of commit b3173fe gives 96.5 ps on the routed database before repair, but its layout has not reached the command or the checks (runs/release_1_3_4.rst).
 
 Open at the top, each in signoff/pending as a fault of the command (`tool:` row) with a check of the project's own that stands in:
 
@@ -87,7 +89,7 @@ The derivative is not signed off. Its slice is unchanged: the RTL of the slice a
 | top drop, own check | 2.5%, 3% with the slices | 1.66% VDD, 1.45% VSS; worst east slice 1.66%; 1.96% and 1.75% with the slices | release-1.3-3 |
 | SLVT flat, flat hold buffers | 25%, 10% | 3.91%, 2.34% | release-1.3-3 |
 
-Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for the release. What stays open for the derivative is listed in signoff/pending under its names.
+Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for the release. What stays open for the derivative is listed in signoff/pending under its names. The derivative's top shares the top's tree stage. Its figures above are of the tree of commit f9b0c75; with the tree of commit b3173fe it was routed in run release-1.3-4 (setup -15.2 ps and hold +5.3 ps before repair) and not judged further.
 
 ## Test command and tools
 
@@ -103,7 +105,7 @@ Release 1.2's metal change is kept in the tree but is outside the build and CI: 
 
 ## Releases
 
-- 1.3, RTL of commit 68ca218 and flow of commit f9b0c75 (run release-1.3-3): release 1.2's range test as RTL, the lane pipe's single-PRB flag cleared with each symbol start, and the spine's scan outputs held in func; the top laid out again with the port skid registers beside their slices. Slice signed off again; the top SIGNOFF OPEN on the two `tool:` rows and missing the skew over both levels by 8.5 ps, not signed off.
+- 1.3, RTL of commit 68ca218 and flow of commit f9b0c75 (run release-1.3-3): release 1.2's range test as RTL, the lane pipe's single-PRB flag cleared with each symbol start, and the spine's scan outputs held in func; the top laid out again with the port skid registers beside their slices. Slice signed off again; the top SIGNOFF OPEN on the two `tool:` rows and missing the skew over both levels by 8.5 ps, not signed off. The tree of commit b3173fe for the skew was routed in run release-1.3-4 and not yet judged.
 - K = 24 derivative, first pass from commit c4fe27a (runs k24-slice-record-1, k24-top-signoff-1, k24-checks-1): RTL frozen, slice signed off; second pass of the top on release 1.3's RTL and flow in run release-1.3-3, SIGNOFF OPEN on the two `tool:` rows with every project check passed, not signed off.
 - 1.2, built from commit 36a324a (run release-1.2): the TIMING range test as a metal-only change of release 1.1's top from 15 spine spares, open at the top on the same two `tool:` rows. Its scripts run at commit 3af42e7.
 - 1.1, built from commit 42b5aa4 (run release-1.1): spare groups at both levels for metal-only changes, and the top closed with only the two `tool:` rows open.
