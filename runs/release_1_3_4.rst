@@ -92,7 +92,7 @@ Routing and repair
    * - repair round 1
      - +7.4 ps, hold +8.7 ps
      - -20.6 ps (tns -38.9 ps), hold +8.9 ps, 1 slew pin
-     - not ended
+     - -4.0 ps (tns -4.0 ps), hold +8.9 ps, 0 slew pins
 
 The worst routed path of release 1.3 is now lane 6's row register in the north band (slice 0's partition) into the symbol table's ``taken`` register beside slice 3, one cycle across a slice row. Its launch leaf arrives at 473 ps and its capture leaf at 421 ps after the period, where run release-1.3-3 had slice 0's partition about 10 ps early and slice 3's 11 ps late. Balancing the partitions took that skew out of a path that had used it. The repair rounds had not ended when the session closed.
 

@@ -1295,10 +1295,10 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - release_1_3_4.rst
    * - k24-top-pass-3
      - top
-     - bsc_top_k24 from b3173fe at 7 threads beside release-1.3-4: routed, repair round 1 begun; unfinished at the session's end
-     - -15.2
-     - -121.6
-     - +5.3
+     - bsc_top_k24 from b3173fe at 7 threads beside release-1.3-4: routed, repair round 1; round 2 unfinished at the session's end
+     - -4.0
+     - -4.0
+     - +8.9
      - 0
      - 0 (router)
      - 24,901 synthesized, 28,636 placed

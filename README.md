@@ -89,7 +89,7 @@ The derivative is not signed off. Its slice is unchanged: the RTL of the slice a
 | top drop, own check | 2.5%, 3% with the slices | 1.66% VDD, 1.45% VSS; worst east slice 1.66%; 1.96% and 1.75% with the slices | release-1.3-3 |
 | SLVT flat, flat hold buffers | 25%, 10% | 3.91%, 2.34% | release-1.3-3 |
 
-Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for the release. What stays open for the derivative is listed in signoff/pending under its names. The derivative's top shares the top's tree stage. Its figures above are of the tree of commit f9b0c75; with the tree of commit b3173fe it was routed in run release-1.3-4 (setup -15.2 ps and hold +5.3 ps before repair) and not judged further.
+Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for the release. What stays open for the derivative is listed in signoff/pending under its names. The derivative's top shares the top's tree stage. Its figures above are of the tree of commit f9b0c75; with the tree of commit b3173fe it was routed in run release-1.3-4 (setup -15.2 ps and hold +5.3 ps before repair, -4.0 ps and +8.9 ps after the first repair round) and not judged further.
 
 ## Test command and tools
 
