@@ -1284,7 +1284,7 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - release_1_3_3.rst
    * - release-1.3-4
      - top
-     - make top-gds THREADS=8 TOP_THREADS=8 from b3173fe on a new machine, finer partition stages and leaf trim in the tree: routed, repair round 1; skew over both levels 96.5 ps on the routed database (probe); rounds unfinished at the session's end
+     - make top-gds THREADS=8 TOP_THREADS=8 from b3173fe on a new machine, finer partition stages and leaf trim in the tree: routed, repair round 1; skew over both levels 96.5 ps on the routed database (probe); round 2 killed for memory beside a CI run
      - -20.6
      - -38.9
      - +8.9
