@@ -93,8 +93,12 @@ Routing and repair
      - +7.4 ps, hold +8.7 ps
      - -20.6 ps (tns -38.9 ps), hold +8.9 ps, 1 slew pin
      - -4.0 ps (tns -4.0 ps), hold +8.9 ps, 0 slew pins
+   * - repair round 2
+     - +11.3 ps, hold +8.8 ps
+     - killed for memory
+     - +12.5 ps, hold +8.9 ps, 0 slew pins, slice inputs 140.4 ps outside
 
-The worst routed path of release 1.3 is now lane 6's row register in the north band (slice 0's partition) into the symbol table's ``taken`` register beside slice 3, one cycle across a slice row. Its launch leaf arrives at 473 ps and its capture leaf at 421 ps after the period, where run release-1.3-3 had slice 0's partition about 10 ps early and slice 3's 11 ps late. Balancing the partitions took that skew out of a path that had used it. The second repair round of release 1.3 was stopped in its reroute by the kernel's out-of-memory killer (``Out of memory: Killed process 22786 (openroad.bin)``), when a CI run on a clean clone was started beside both tops' repair rounds and the machine's use reached 48.2 GB of its 47 GB. The derivative's second round went on.
+The worst routed path of release 1.3 is now lane 6's row register in the north band (slice 0's partition) into the symbol table's ``taken`` register beside slice 3, one cycle across a slice row. Its launch leaf arrives at 473 ps and its capture leaf at 421 ps after the period, where run release-1.3-3 had slice 0's partition about 10 ps early and slice 3's 11 ps late. Balancing the partitions took that skew out of a path that had used it. The second repair round of release 1.3 was stopped in its reroute by the kernel's out-of-memory killer (``Out of memory: Killed process 22786 (openroad.bin)``), when a CI run on a clean clone was started beside both tops' repair rounds and the machine's use reached 48.2 GB of its 47 GB. The derivative's second round met setup (+12.5 ps), hold and the slice inputs' budget, and its final stage was still running when the session closed.
 
 Clock figures of the routed tree
 --------------------------------
@@ -115,4 +119,4 @@ Against run release-1.3-3 the late end came down from 517.0 to 510.0 ps and the 
 Not run
 -------
 
-Release 1.3's second repair round was killed as above, and the derivative's had not ended when the session closed, so neither top reached its final database, the command, or the project's checks in this run. The figures of both tops in the README, runs/signoff.csv and the checks remain those of run release-1.3-3, made with the tree of commit f9b0c75. release_1_3_skew stays in signoff/pending until the project's checks read the skew on a final database of this flow. The derivative's top, which passed every check with the earlier tree, has not been judged with this one.
+Release 1.3's second repair round was killed as above, and the derivative's final stage had not ended when the session closed, so neither top reached its final database, the command, or the project's checks in this run. The figures of both tops in the README, runs/signoff.csv and the checks remain those of run release-1.3-3, made with the tree of commit f9b0c75. release_1_3_skew stays in signoff/pending until the project's checks read the skew on a final database of this flow. The derivative's top, which passed every check with the earlier tree, has not been judged with this one.

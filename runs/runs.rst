@@ -1295,9 +1295,9 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - release_1_3_4.rst
    * - k24-top-pass-3
      - top
-     - bsc_top_k24 from b3173fe at 7 threads beside release-1.3-4: routed, repair round 1; round 2 unfinished at the session's end
-     - -4.0
-     - -4.0
+     - bsc_top_k24 from b3173fe at 7 threads beside release-1.3-4: routed, two repair rounds; final stage unfinished at the session's end
+     - +12.5
+     - 0
      - +8.9
      - 0
      - 0 (router)

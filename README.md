@@ -6,7 +6,7 @@ Mazzano-BSC is the uplink beamspace compression engine of a 64T64R radio unit. I
 
 This README describes release 1.3, which lays the top out again from RTL that carries release 1.2's TIMING range test and mends two faults of the spine (section Release 1.3). Its RTL is that of commit 68ca218 and its flow that of commit f9b0c75, and run release-1.3-3 built it from an empty build folder (runs/release_1_3_3.rst). The slice is release 1.1's and gave release 1.1's figures again. Release 1.3's top passes every item of the sign-off command except the two `tool:` rows that release 1.1's top has too, and every check of the project's own except one: its clock skew over both levels is 108.5 ps against 100 ps, so it is not signed off (section Signed off and open). Rows of the table below that name run release-1.3-3 are of release 1.3's layout; the others are of release 1.1's (run release-1.1, commit 42b5aa4, runs/release_1_1.rst), whose top has both faults of the spine. Release 1.2 was a metal-only change of release 1.1's top, built from commit 36a324a (run release-1.2, runs/release_1_2.rst). The K = 24 derivative (`bsc_slice_k24`, `bsc_top_k24`) is in the same state as release 1.3 without the skew miss; its section gives its figures.
 
-The flow at commit b3173fe builds the top's clock tree differently, to mend the skew miss: finer delay stages for each spine partition and a trim of every leaf buffer to its registers' target (doc/plan.rst, Clock). Run release-1.3-4 took both tops through routing with it. On the routed release top, before its repair rounds, the project's clock-figures script read a skew over both levels of 96.5 ps and an insertion of at most 510.0 ps, with the repair stage's own extraction. Setup was -20.6 ps after the first repair round, and neither top's repair rounds, nor the command or the project's checks on them, had ended when that run stopped (runs/release_1_3_4.rst). No final database of that tree has been judged yet, so the figures below are of release-1.3-3's layout.
+The flow at commit b3173fe builds the top's clock tree differently, to mend the skew miss: finer delay stages for each spine partition and a trim of every leaf buffer to its registers' target (doc/plan.rst, Clock). Run release-1.3-4 took both tops through routing with it. On the routed release top, before its repair rounds, the project's clock-figures script read a skew over both levels of 96.5 ps and an insertion of at most 510.0 ps, with the repair stage's own extraction. Setup was -20.6 ps after the first repair round, and neither top reached its final database, the command or the project's checks in that run (runs/release_1_3_4.rst). No final database of that tree has been judged yet, so the figures below are of release-1.3-3's layout.
 
 ## Targets
 
@@ -89,7 +89,7 @@ The derivative is not signed off. Its slice is unchanged: the RTL of the slice a
 | top drop, own check | 2.5%, 3% with the slices | 1.66% VDD, 1.45% VSS; worst east slice 1.66%; 1.96% and 1.75% with the slices | release-1.3-3 |
 | SLVT flat, flat hold buffers | 25%, 10% | 3.91%, 2.34% | release-1.3-3 |
 
-Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for the release. What stays open for the derivative is listed in signoff/pending under its names. The derivative's top shares the top's tree stage. Its figures above are of the tree of commit f9b0c75; with the tree of commit b3173fe it was routed in run release-1.3-4 (setup -15.2 ps and hold +5.3 ps before repair, -4.0 ps and +8.9 ps after the first repair round) and not judged further.
+Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for the release. What stays open for the derivative is listed in signoff/pending under its names. The derivative's top shares the top's tree stage. Its figures above are of the tree of commit f9b0c75; with the tree of commit b3173fe it was routed in run release-1.3-4 (setup -15.2 ps and hold +5.3 ps before repair, +12.5 ps and +8.9 ps after the second repair round) and not judged further.
 
 ## Test command and tools
 
