@@ -291,7 +291,9 @@ Both levels repair to the library's slew, capacitance and fanout limits, with a 
 
 The top's placement, tree, global routing and every repair in them time the slices on a budget view of the slice's slow Liberty (flow/bsc_top/budget_view.py, written by ``make slice-views``). In it every functional input must arrive 150 ps after the mean late clock arrival at the slice's registers, which is what the slice's input delays count from (174.1 ps with the 5% late derate, written beside the views), so its setup arcs are 645.9 ps, and every functional output is driven until 150 ps before the next edge, so its clock-to-output arcs are 949.9 ps. The test ports and the fast view keep their real arcs. On the real view the spine side of these paths had about 300 ps of slack, so repair left ``in_ready`` behind a NOR2x1 with 31 loads and took 330.0 ps outside the slice (run closure-3). The budget view makes the repair close each port to the slice's budget instead.
 
-The top's long spine nets read slower once extracted than in the global-route estimate, and some miss the slew limit only then. The top's ECO stage (flow/bsc_top/eco.tcl, ``make top-eco``) therefore works on the routed database. A first session extracts it with the kit's rules and the platform's via resistances and reports setup at SS and hold at FF in both modes on the real slice views (flow/bsc_top/eco_timing.tcl). The second reads that extraction, repairs slew and capacitance, splits each net of more than 64 loads whose slack is under 10 ps into groups of at most 24 loads by position, each behind its own BUFx6f, then repairs setup with the ``func`` sign-off SDC on the budget view, keeping 10 ps of setup in hand, and hold with each mode's sign-off SDC. The split is there because repair left the 114 load enables of the egress register on one BUFx10, with 96 ps of wire delay to the farthest of them, and added no more than a second buffer on that net (run release-1.3-2). It legalizes the new and resized cells with every other cell locked, and routes every signal net again on its global-route guides. A reroute of the changed nets alone stopped in the router's pin access on a net that no repair had touched (DRT-1231), and extraction in the same session drops the router's patches, so a later route there met the old wires as 1.3 million markers (runs/top_eco.rst). A third session extracts the result and reports the same figures again. The stage runs at least two rounds and a third when the second leaves a setup, hold, slew or capacitance miss on the real views, since the second round's reroute of closure-3 left three slew pins over the limit, or a slice input later than its 150 ps budget after the mean late clock of the slice's registers. The real view cannot see that budget, and in lane-ready-1 the stage stopped after two rounds with ``u_slice_2/in_data[40]`` at 155.3 ps by this measure (153.4 ps in flat timing). The final stage reads the last round's database (5_3_eco.odb). Repair of slew runs under the flow SDC with a 10% margin, because both sign-off SDCs hold ``scan_en`` constant and repair passes over the nets of such a pin, which sign-off still judges.
+The top's long spine nets read slower once extracted than in the global-route estimate, and some miss the slew limit only then. The top's ECO stage (flow/bsc_top/eco.tcl, ``make top-eco``) therefore works on the routed database. A first session extracts it with the kit's rules and the platform's via resistances and reports setup at SS and hold at FF in both modes on the real slice views (flow/bsc_top/eco_timing.tcl). The second reads that extraction, repairs slew and capacitance, splits each net of more than 64 loads whose slack is under 10 ps into groups of at most 24 loads by position, each behind its own BUFx6f, then repairs setup with the ``func`` sign-off SDC on the budget view, keeping 10 ps of setup in hand, and hold with each mode's sign-off SDC. The split is there because repair left the 114 load enables of the egress register on one BUFx10, with 96 ps of wire delay to the farthest of them, and added no more than a second buffer on that net (run release-1.3-2). It legalizes the new and resized cells with every other cell locked, and routes every signal net again on its global-route guides. A reroute of the changed nets alone stopped in the router's pin access on a net that no repair had touched (DRT-1231), and extraction in the same session drops the router's patches, so a later route there met the old wires as 1.3 million markers (runs/top_eco.rst). A third session extracts the result and reports the same figures again. The stage runs at least two rounds and a third when the second leaves a setup, hold, slew or capacitance miss on the real views, since the second round's reroute of closure-3 left three slew pins over the limit, or a slice input later than its 150 ps budget after the mean late clock of the slice's registers. The real view cannot see that budget, and in lane-ready-1 the stage stopped after two rounds with ``u_slice_2/in_data[40]`` at 155.3 ps by this measure (153.4 ps in flat timing). The last round's database (5_3_eco.odb) goes on to the port clock stage. Repair of slew runs under the flow SDC with a 10% margin, because both sign-off SDCs hold ``scan_en`` constant and repair passes over the nets of such a pin, which sign-off still judges.
+
+The sign-off command holds every register on a port path to within 5% of the period (50 ps) of the mean clock arrival of all the top's registers, at each corner, with each arrival taken midway between early and late. The lane registers of lanes 4 to 7 in the north band hang on 11 leaves of one branch of slice 1's spine partition, whose wire runs about 100 um from its buffer into the band. Extracted at FF they came 50.4 ps (derivative) and 55.9 ps (release 1.3) after the mean, while the rest of the north band came about 30 ps after it (run release-1.3-5). The port clock stage (flow/bsc_top/port_clock.tcl, ``make top-port-clock``) therefore works on the repaired database. It extracts it as the repair stage does, finds the registers on port paths from the timing paths of the ports, and measures every register at SS and FF. A branch net with two or more leaves whose port registers come more than 30 ps after the mean at FF gets a BUFx12f SL repeater at the centre of those leaves, which then no longer load the far end of the long wire. The branch and the repeater's net are timed on placement estimates and every other net on the extraction. The stage then repairs setup and hold as a repair round does, legalizes, routes every signal net again and reports the extracted figures once more. The final stage reads its database (5_4_port_clock.odb).
 
 The command compares every register of the final netlist with the RTL by name. The top's synthesis therefore maps its arrays (the symbol table's ``taken`` bits and the lanes' and return pipelines' row words) to registers before the first optimization. Yosys otherwise drops a bit that every write of an array holds constant, such as lane 0's ``taken`` bit, and names the registers that remain from the narrowed array, one bit off. The rtl item then found 513 registers differing in run closure-8, in a netlist that was correct (runs/rtl_names.rst).
 

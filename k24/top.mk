@@ -13,7 +13,7 @@ export TOP_SETUP = flow/bsc_top_k24/setup.tcl
 endif
 
 k24_top_targets = slice-views top-synth top-floorplan top-place top-picture top-early top-cts \
-  top-grt top-route top-eco top-final top-gds top-views pictures
+  top-grt top-route top-eco top-port-clock top-final top-gds top-views pictures
 
 .PHONY: $(addprefix k24-,$(k24_top_targets))
 $(addprefix k24-,$(k24_top_targets)):

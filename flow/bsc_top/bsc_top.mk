@@ -54,7 +54,7 @@ top-cts: top-place
 	$(call stage,$(top_out)/4_cts.odb,$(top_out)/3_place.odb $(slice_views) flow/bsc_top/clock.tcl flow/htree.py $(top_common) $(top_sdc),$(top_out)/4_cts.log,PYTHON_EXE=$(PYTHON_EXE) $(top_openroad) flow/bsc_top/clock.tcl)
 	@cat $(top_out)/4_cts.rpt
 
-.PHONY: top-grt top-route top-eco top-final top-gds
+.PHONY: top-grt top-route top-eco top-port-clock top-final top-gds
 
 top_stage = BLOCK=$(top_name) OUT=$(top_out) $(top_openroad)
 
@@ -83,8 +83,16 @@ top-eco: top-route
 	  done ))
 	@cat $(top_out)/5_3_eco.rpt
 
-top-final: top-eco
-	$(call stage,$(top_out)/6_final.odb,$(top_out)/5_3_eco.odb flow/final.tcl $(top_common),$(top_out)/6_final.log,ROUTED_DB=$(top_out)/5_3_eco.odb $(top_stage) flow/final.tcl)
+# repeaters for the port registers' late leaves, then one repair and reroute
+top-port-clock: top-eco
+	$(call stage,$(top_out)/5_4_port_clock.odb,$(top_out)/5_3_eco.odb $(slice_views) flow/bsc_top/port_clock.tcl flow/bsc_top/eco_timing.tcl $(top_common) $(top_sdc),$(top_out)/5_4_port_clock.log,\
+	  ( ECO_DB=$(top_out)/5_3_eco.odb ECO_SPEF=$(top_out)/5_4_port_clock_before.spef ECO_LABEL="port clock, before" $(eco_timing) && \
+	  $(top_openroad) flow/bsc_top/port_clock.tcl && \
+	  ECO_DB=$(top_out)/5_4_port_clock.odb ECO_SPEF=$(top_out)/5_4_port_clock_after.spef ECO_LABEL="port clock, after" $(eco_timing) ))
+	@cat $(top_out)/5_3_eco.rpt
+
+top-final: top-port-clock
+	$(call stage,$(top_out)/6_final.odb,$(top_out)/5_4_port_clock.odb flow/final.tcl $(top_common),$(top_out)/6_final.log,ROUTED_DB=$(top_out)/5_4_port_clock.odb $(top_stage) flow/final.tcl)
 
 # the slices' GDS merged by cell name
 # def2stream adds a file's cells to those of the same name already read, so
