@@ -1315,3 +1315,58 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - as recorded
      - 3,994.5, 4,442.3
      - release_1_3_4.rst
+   * - k24-top-pass-3b
+     - top
+     - bsc_top_k24 of k24-top-pass-3: final, GDS and the command; failed only the port skew, lane 7's register 50.4 ps after the mean clock arrival at FF against 50
+     - +12.5
+     - 0
+     - +8.9
+     - 0
+     - 0 (router)
+     - 24,901 synthesized, 28,636 placed
+     - 4,775.5
+     - release_1_3_5.rst
+   * - release-1.3-4b
+     - top
+     - release 1.3's second repair round again from release-1.3-4's first, at 8 threads; final, GDS and the command; failed only the port skew, 51.9 ps at TT and 55.9 ps at FF
+     - +10.4
+     - 0
+     - +7.9
+     - 0
+     - 0 (router)
+     - 24,901 synthesized, 28,596 placed
+     - 4,772.1
+     - release_1_3_5.rst
+   * - release-1.3-5a
+     - top
+     - port clock stage on release-1.3-4b, first version (setup kept 10 ps in hand): repeater for 11 late leaves, repair and reroute; setup missed after the reroute
+     - -2.7
+     - -2.8
+     - +8.9
+     - 0
+     - 0 (router)
+     - \-
+     - \-
+     - release_1_3_5.rst
+   * - release-1.3-5
+     - top
+     - port clock stage of commit 429bfd7 on release-1.3-4b at 8 threads, final, GDS and the command (record row written): every item passed but the two tool: rows, port registers 21.5 ps after the mean at FF
+     - +10.5
+     - 0
+     - +7.7
+     - 0
+     - 0 (router)
+     - 24,901 synthesized, 28,596 placed
+     - 4,784.3
+     - release_1_3_5.rst
+   * - k24-top-pass-4
+     - top
+     - port clock stage of commit 429bfd7 on k24-top-pass-3b at 7 threads beside release-1.3-5, final, GDS and the command (record row written): every item passed but the two tool: rows, port registers 31.9 ps after the mean at FF
+     - +13.6
+     - 0
+     - +9.2
+     - 0
+     - 0 (router)
+     - 24,901 synthesized, 28,636 placed
+     - 4,795.0
+     - release_1_3_5.rst

@@ -36,18 +36,18 @@ bsc_slice_k24,wire_length_um,238273
 bsc_top,bench_cycles,27122
 bsc_top,bench_group_cycles,768
 bsc_top,bench_short_group_cycles,768
-bsc_top,cell_area_um2,4766.27
+bsc_top,cell_area_um2,4784.34
 bsc_top,core_area_um2,166392
 bsc_top,die_area_um2,166898
 bsc_top,excepted_endpoints,0
 bsc_top,exceptions,3
-bsc_top,hold_slack_ns,0.008814
+bsc_top,hold_slack_ns,0.007728
 bsc_top,period_ns,1
-bsc_top,power_mw,393.912
-bsc_top,setup_slack_ns,0.011325
+bsc_top,power_mw,394.604
+bsc_top,setup_slack_ns,0.010545
 bsc_top,synth_cells,24893
 bsc_top,timed_endpoints,26362
-bsc_top,wire_length_um,611627
+bsc_top,wire_length_um,605902
 bsc_top_eco,bench_cycles,27122
 bsc_top_eco,bench_group_cycles,768
 bsc_top_eco,bench_short_group_cycles,768
@@ -66,15 +66,15 @@ bsc_top_eco,wire_length_um,611347
 bsc_top_k24,bench_cycles,27717
 bsc_top_k24,bench_group_cycles,768
 bsc_top_k24,bench_short_group_cycles,690
-bsc_top_k24,cell_area_um2,4642.77
+bsc_top_k24,cell_area_um2,4795.01
 bsc_top_k24,core_area_um2,173760
 bsc_top_k24,die_area_um2,174288
 bsc_top_k24,excepted_endpoints,0
 bsc_top_k24,exceptions,3
-bsc_top_k24,hold_slack_ns,0.006557
+bsc_top_k24,hold_slack_ns,0.009225
 bsc_top_k24,period_ns,1
-bsc_top_k24,power_mw,397.273
-bsc_top_k24,setup_slack_ns,0.03783
+bsc_top_k24,power_mw,398.569
+bsc_top_k24,setup_slack_ns,0.013571
 bsc_top_k24,synth_cells,24893
 bsc_top_k24,timed_endpoints,26362
-bsc_top_k24,wire_length_um,601184
+bsc_top_k24,wire_length_um,608710

@@ -6,7 +6,7 @@ Mazzano-BSC is the uplink beamspace compression engine of a 64T64R radio unit. I
 
 This README describes release 1.3, which lays the top out again from RTL that carries release 1.2's TIMING range test and mends two faults of the spine (section Release 1.3). Its RTL is that of commit 68ca218 and its flow that of commit f9b0c75, and run release-1.3-3 built it from an empty build folder (runs/release_1_3_3.rst). The slice is release 1.1's and gave release 1.1's figures again. Release 1.3's top passes every item of the sign-off command except the two `tool:` rows that release 1.1's top has too, and every check of the project's own except one: its clock skew over both levels is 108.5 ps against 100 ps, so it is not signed off (section Signed off and open). Rows of the table below that name run release-1.3-3 are of release 1.3's layout; the others are of release 1.1's (run release-1.1, commit 42b5aa4, runs/release_1_1.rst), whose top has both faults of the spine. Release 1.2 was a metal-only change of release 1.1's top, built from commit 36a324a (run release-1.2, runs/release_1_2.rst). The K = 24 derivative (`bsc_slice_k24`, `bsc_top_k24`) is in the same state as release 1.3 without the skew miss; its section gives its figures.
 
-The flow at commit b3173fe builds the top's clock tree differently, to mend the skew miss: finer delay stages for each spine partition and a trim of every leaf buffer to its registers' target (doc/plan.rst, Clock). Run release-1.3-4 took both tops through routing with it. On the routed release top, before its repair rounds, the project's clock-figures script read a skew over both levels of 96.5 ps and an insertion of at most 510.0 ps, with the repair stage's own extraction. Setup was -20.6 ps after the first repair round, and neither top reached its final database, the command or the project's checks in that run (runs/release_1_3_4.rst). No final database of that tree has been judged yet, so the figures below are of release-1.3-3's layout.
+The layouts of both tops now come from the flow of commit 429bfd7: the tree of commit b3173fe (finer delay stages for each spine partition and a trim of every leaf buffer), routed and repaired in run release-1.3-4, and a port clock stage after the repair rounds that gives the late leaves of the north band's lane registers a repeater (doc/plan.rst, Closure). Run release-1.3-5 took both through that stage, the final stage and the command. Release 1.3's top and the derivative's top each pass every item of the command except the two `tool:` rows (SIGNOFF OPEN), with setup +10.5 ps and hold +7.7 ps (release 1.3) and +13.6 ps and +9.2 ps (derivative), and the registers on port paths at most 21.5 ps and 31.9 ps after the mean clock arrival at FF against 50 ps (runs/release_1_3_5.rst). The project's checks of these layouts, among them the skew over both levels, had not finished when this README was written, so rows of the table below that name run release-1.3-3 are still of the earlier layout.
 
 ## Targets
 
@@ -24,7 +24,8 @@ Figures rest on the fakerams' typical-only Liberty wherever SRAM timing enters, 
 | slice static drop | 0.5% | 0.39% | release-1.1 |
 | slice hold buffers | 8% of cell area | 2.09% | release-1.1, checks/figures.tcl |
 | SLVT share | 25% of cells | 19.63% slice, 20.54% spine, 19.75% flat | release-1.3-3, checks/figures.tcl |
-| top setup at SS, hold at FF, extracted | 0 ps | +11.3 ps, +8.8 ps | release-1.3-3 |
+| top setup at SS, hold at FF, extracted | 0 ps | +10.5 ps, +7.7 ps | release-1.3-5 |
+| port registers from the mean clock arrival, every corner | 50 ps | at most 26.8 ps (SS), 23.3 ps (TT), 21.5 ps (FF) | release-1.3-5 |
 | top slew, capacitance and fanout | library limits, 320 ps slew at SS | met | release-1.3-3 |
 | top clock pin slew at TT | 60 ps | met | release-1.1 |
 | flat setup and hold, both levels, extracted | 0 ps | +11.3 ps, +6.4 ps; every boundary path meets hold, worst 25.7 ps at SS and 7.3 ps at FF | release-1.3-3, make flat-timing |
@@ -42,7 +43,7 @@ The command's drc item runs the deck on a sample of windows of the die, not on t
 
 ## Signed off and open
 
-Signed off: the slice, with SIGNOFF PASS in every check and with `--release` (run release-1.1, and runs closure-5 to closure-10 and spares-2 before it), and SIGNOFF PASS again on its rebuilds in runs release-1.3 and release-1.3-3. The top is not signed off. In run release-1.3-3 release 1.3's top passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels and goals, wrote its row of runs/signoff.csv with `--record`, and gave SIGNOFF OPEN with only the two `tool:` items below open, as release 1.1's top did in run release-1.1. The project's own checks pass on that run, scan shift through all 36 chains, the scan outputs held in func, the four-state reset simulation on RTL and netlists, the figures of hold buffers and SLVT, the spine's one-cycle paths, the wells, the top's drop and the spares, except one. Flat timing and the clock figures read a clock skew over both levels of 108.5 ps against 100 ps (signoff/pending, release_1_3_skew). Its late end is one leaf of the spine tree beside slice 3, whose return registers arrive at up to 517.0 ps, and its early end a leaf copy in the north band at 408.5 ps; a fix needs a new clock tree (runs/release_1_3_3.rst). The tree of commit b3173fe gives 96.5 ps on the routed database before repair, but its layout has not reached the command or the checks (runs/release_1_3_4.rst).
+Signed off: the slice, with SIGNOFF PASS in every check and with `--release` (run release-1.1, and runs closure-5 to closure-10 and spares-2 before it), and SIGNOFF PASS again on its rebuilds in runs release-1.3 and release-1.3-3. The top is not signed off. In run release-1.3-3 release 1.3's top passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels and goals, wrote its row of runs/signoff.csv with `--record`, and gave SIGNOFF OPEN with only the two `tool:` items below open, as release 1.1's top did in run release-1.1. The project's own checks pass on that run, scan shift through all 36 chains, the scan outputs held in func, the four-state reset simulation on RTL and netlists, the figures of hold buffers and SLVT, the spine's one-cycle paths, the wells, the top's drop and the spares, except one. Flat timing and the clock figures read a clock skew over both levels of 108.5 ps against 100 ps (signoff/pending, release_1_3_skew). Its late end is one leaf of the spine tree beside slice 3, whose return registers arrive at up to 517.0 ps, and its early end a leaf copy in the north band at 408.5 ps; a fix needs a new clock tree (runs/release_1_3_3.rst). The tree of commit b3173fe gives 96.5 ps on the routed database before repair (runs/release_1_3_4.rst). With the port clock stage of commit 429bfd7 its layout gave SIGNOFF OPEN in run release-1.3-5 with only the two `tool:` items open; the project's checks on that layout had not finished when this README was written (runs/release_1_3_5.rst).
 
 Open at the top, each in signoff/pending as a fault of the command (`tool:` row) with a check of the project's own that stands in:
 
@@ -89,7 +90,7 @@ The derivative is not signed off. Its slice is unchanged: the RTL of the slice a
 | top drop, own check | 2.5%, 3% with the slices | 1.66% VDD, 1.45% VSS; worst east slice 1.66%; 1.96% and 1.75% with the slices | release-1.3-3 |
 | SLVT flat, flat hold buffers | 25%, 10% | 3.91%, 2.34% | release-1.3-3 |
 
-Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for the release. What stays open for the derivative is listed in signoff/pending under its names. The derivative's top shares the top's tree stage. Its figures above are of the tree of commit f9b0c75; with the tree of commit b3173fe it was routed in run release-1.3-4 (setup -15.2 ps and hold +5.3 ps before repair, +12.5 ps and +8.9 ps after the second repair round) and not judged further.
+Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for the release. What stays open for the derivative is listed in signoff/pending under its names. The derivative's top shares the top's tree stage. Its figures above are of the tree of commit f9b0c75. With the tree of commit b3173fe it was routed in run release-1.3-4, and its final database missed the command's port skew by 0.4 ps at FF (50.4 ps against 50). With the port clock stage of commit 429bfd7 it passed every item but the two `tool:` rows in run release-1.3-5 (setup +13.6 ps, hold +9.2 ps, port registers at most 31.9 ps after the mean), and `make checks-k24` on that layout had not finished when this README was written.
 
 ## Test command and tools
 
