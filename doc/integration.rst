@@ -3,7 +3,7 @@ Integration notes
 
 ``bsc_top`` is the block that chip integration places: the spine, eight hardened slices, the clock H-tree and the power grid, 234.144 x 712.8 um in ASAP7. It takes the spatial transform's eight lanes at its north edge and drives the 128-bit egress to the eCPRI framer at its south edge. The ports and their behaviour are specified in the interface manual. This document gives what the chip needs around the block: the port budgets, the clock entry and its insertion delay, reset, the test modes, power, and the views with the corners that they cover.
 
-This document describes release 1.3 (section Release 1.3), whose top is laid out again with ports, pins, outline and bumps unchanged from release 1.1. Each figure names its run in the run table. Figures of the top that name runs release-1.1 or views-4 are of release 1.1's layout, since release 1.3's layout has not been through the runs that give them, such as ``make views``. The top is not signed off. In run release-1.3-3 every item of the sign-off command passes on release 1.3's top except two that are faults of the command, with checks of the project's own standing in (the README lists both), and its clock skew over both levels is 108.5 ps against the 100 ps target (section Clock).
+This document describes release 1.3 (section Release 1.3), whose top is laid out again with ports, pins, outline and bumps unchanged from release 1.1. Each figure names its run in the run table. The top's layout that is handed off is that of run release-1.3-5. Figures of the top that name run release-1.3-3 are of its earlier layout, whose spine clock tree differs, and those that name runs release-1.1 or views-4 are of release 1.1's layout, since the present layout has not been through the runs that give them, such as ``make views``. The top is not signed off. On the present layout every item of the sign-off command passes except two that are faults of the command, with checks of the project's own standing in (the README lists both), and its clock figures over both levels have not been read (section Clock).
 
 Ports
 -----
@@ -84,7 +84,7 @@ Clock
 
 ``clk`` enters at the middle of the north edge (x = 117.084 um). The H-tree runs on M7 down the spine to the die centre, splits twice on M7 to the four slice rows and ends on M6 in one tap per slice at the slice's clock pin. The spine's local trees hang from the same taps.
 
-.. table:: clock at SS, extracted, from the clk pin (run release-1.3-3)
+.. table:: clock at SS, extracted, from the clk pin, earlier layout (run release-1.3-3)
 
    ============================================ ================= ========
    figure                                       measured          budget
@@ -95,7 +95,7 @@ Clock
    skew over every flop and macro, both levels  108.5 ps, missed  100 ps
    ============================================ ================= ========
 
-The skew misses its target because one leaf of the spine's tree beside slice 3 runs late; the slices' registers lie between 434.0 and 455.5 ps. The neighbouring blocks that share the clock have an insertion delay of 595 ps. Every sink here is reached within 517.0 ps, so the chip's tree can bring ``clk`` up to 78 ps later than the neighbours' clock pins and still keep every sink within 595 ps. Without that delay the block's registers are clocked earlier than the neighbours' by the difference in insertion, and the chip's timing of the lanes and the egress must count it. The Liberty view carries the insertion to the spine's own registers as the minimum and maximum clock tree path of its clock pin, 397.9 and 480.2 ps at SS and 272.3 and 326.6 ps at FF for the rising edge (run views-4), written without a driving cell on ``clk``.
+On the earlier layout the skew missed its target because one leaf of the spine's tree beside slice 3 ran late, while the slices' registers lay between 434.0 and 455.5 ps. The present layout's tree delays each spine partition in finer stages and trims every leaf buffer, and its figures have not been read. The neighbouring blocks that share the clock have an insertion delay of 595 ps. On the earlier layout every sink was reached within 517.0 ps, so the chip's tree could bring ``clk`` up to 78 ps later than the neighbours' clock pins and still keep every sink within 595 ps. Without that delay the block's registers are clocked earlier than the neighbours' by the difference in insertion, and the chip's timing of the lanes and the egress must count it. The Liberty view carries the insertion to the spine's own registers as the minimum and maximum clock tree path of its clock pin, 397.9 and 480.2 ps at SS and 272.3 and 326.6 ps at FF for the rising edge (run views-4), written without a driving cell on ``clk``.
 
 There is one clock and no asynchronous input. The sign-off SDCs set 30 ps of setup and 8 ps of hold uncertainty and a 5% derate on cells and nets, early and late.
 
@@ -171,7 +171,7 @@ The static drop limit of 3% of the supply is shared between the levels, 0.5% ins
    spine cells alone        20.2 mW    \-            closure-5
    ======================== ========== ============= ===============
 
-The sign-off command feeds each slice's current into the top's grid at a single node and reads 8.07% on VDD and 8.31% on VSS (runs release-1.1 and release-1.3-3). The top's figures in the table are the project's own analysis (checks/top_ir.py), which spreads each slice's current over the points where the top's vias land on its M5 straps, for VDD and VSS. With the slice's own drop the worst slice strap sees 1.52% and 1.65% (run release-1.3-3).
+The sign-off command feeds each slice's current into the top's grid at a single node and reads 8.07% on VDD and 8.31% on VSS (runs release-1.1, release-1.3-3 and release-1.3-5). The top's figures in the table are the project's own analysis (checks/top_ir.py), which spreads each slice's current over the points where the top's vias land on its M5 straps, for VDD and VSS. With the slice's own drop the worst slice strap sees 1.52% and 1.65% (run release-1.3-3).
 
 Views and corners
 -----------------

@@ -4,9 +4,9 @@ Mazzano-BSC is the uplink beamspace compression engine of a 64T64R radio unit. I
 
 ![routed top: eight slices beside the spine column, lane pins on the north edge, egress on the south edge](runs/pictures/bsc_top_route.png)
 
-This README describes release 1.3, which lays the top out again from RTL that carries release 1.2's TIMING range test and mends two faults of the spine (section Release 1.3). Its RTL is that of commit 68ca218 and its flow that of commit f9b0c75, and run release-1.3-3 built it from an empty build folder (runs/release_1_3_3.rst). The slice is release 1.1's and gave release 1.1's figures again. Release 1.3's top passes every item of the sign-off command except the two `tool:` rows that release 1.1's top has too, and every check of the project's own except one: its clock skew over both levels is 108.5 ps against 100 ps, so it is not signed off (section Signed off and open). Rows of the table below that name run release-1.3-3 are of release 1.3's layout; the others are of release 1.1's (run release-1.1, commit 42b5aa4, runs/release_1_1.rst), whose top has both faults of the spine. Release 1.2 was a metal-only change of release 1.1's top, built from commit 36a324a (run release-1.2, runs/release_1_2.rst). The K = 24 derivative (`bsc_slice_k24`, `bsc_top_k24`) is in the same state as release 1.3 without the skew miss; its section gives its figures.
+This README describes release 1.3, which lays the top out again from RTL that carries release 1.2's TIMING range test and mends two faults of the spine (section Release 1.3). Its RTL is that of commit 68ca218. The slice is release 1.1's layout, built again from that RTL with the same result, and is signed off. The top's layout that is handed off is that of run release-1.3-5, from the flow of commit 429bfd7 (runs/release_1_3_5.rst). It passes every item of the sign-off command except the two `tool:` rows (SIGNOFF OPEN). The project's own checks did not all run on it, and its clock skew over both levels has not been read, so the top is not signed off (section Signed off and open). In the table below, rows that name run release-1.3-5 are of that layout. Rows that name run release-1.3-3 are of the top's earlier layout, from the flow of commit f9b0c75 with another clock tree, and rows that name run release-1.1 are of the slice, or of release 1.1's top where they say so. The K = 24 derivative (`bsc_slice_k24`, `bsc_top_k24`) is in the same state, and its section gives its figures.
 
-The layouts of both tops now come from the flow of commit 429bfd7: the tree of commit b3173fe (finer delay stages for each spine partition and a trim of every leaf buffer), routed and repaired in run release-1.3-4, and a port clock stage after the repair rounds that gives the late leaves of the north band's lane registers a repeater (doc/plan.rst, Closure). Run release-1.3-5 took both through that stage, the final stage and the command. Release 1.3's top and the derivative's top each pass every item of the command except the two `tool:` rows (SIGNOFF OPEN), with setup +10.5 ps and hold +7.7 ps (release 1.3) and +13.6 ps and +9.2 ps (derivative), and the registers on port paths at most 21.5 ps and 31.9 ps after the mean clock arrival at FF against 50 ps (runs/release_1_3_5.rst). The project's checks of these layouts, among them the skew over both levels, had not finished when this README was written, so rows of the table below that name run release-1.3-3 are still of the earlier layout.
+The top's clock tree delays each spine partition in fine stages toward the slices' clock latency and trims every leaf buffer to its target. A stage after the repair rounds gives the late leaves of the north band's lane registers a repeater, so that every register on a port path stays within 50 ps of the mean clock arrival (doc/plan.rst, sections Clocking and Closure).
 
 ## Targets
 
@@ -23,33 +23,33 @@ Figures rest on the fakerams' typical-only Liberty wherever SRAM timing enters, 
 | slice clock insertion and skew at SS, extracted | 240 ps, 50 ps | 175.3 ps, 16.5 ps | release-1.1 |
 | slice static drop | 0.5% | 0.39% | release-1.1 |
 | slice hold buffers | 8% of cell area | 2.09% | release-1.1, checks/figures.tcl |
-| SLVT share | 25% of cells | 19.63% slice, 20.54% spine, 19.75% flat | release-1.3-3, checks/figures.tcl |
+| SLVT share | 25% of cells | 19.63% slice, 21.57% spine, 19.89% flat | release-1.3-5 (slice: release-1.3-3), checks/figures.tcl |
 | top setup at SS, hold at FF, extracted | 0 ps | +10.5 ps, +7.7 ps | release-1.3-5 |
 | port registers from the mean clock arrival, every corner | 50 ps | at most 26.8 ps (SS), 23.3 ps (TT), 21.5 ps (FF) | release-1.3-5 |
-| top slew, capacitance and fanout | library limits, 320 ps slew at SS | met | release-1.3-3 |
+| top slew, capacitance and fanout | library limits, 320 ps slew at SS | met | release-1.3-5 |
 | top clock pin slew at TT | 60 ps | met | release-1.1 |
-| flat setup and hold, both levels, extracted | 0 ps | +11.3 ps, +6.4 ps; every boundary path meets hold, worst 25.7 ps at SS and 7.3 ps at FF | release-1.3-3, make flat-timing |
-| slice port budgets in every placement | 150 ps outside | met, least margin 8.9 ps (in_* and cfg_*), in_ready 26.5 ps, section_ready 16.2 ps | release-1.3-3, make flat-timing |
-| tap insertion and spread at SS, extracted | 320 ps, 20 ps | 272.3 to 276.7 ps, 4.5 ps | release-1.3-3, make clock-figures |
-| insertion and skew over both levels at SS, extracted | 595 ps, 100 ps | at most 517.0 ps; skew 108.5 ps, missed. With the tree of commit b3173fe, on the routed top before repair: 510.0 ps, 96.5 ps | release-1.3-3, make clock-figures; release-1.3-4, checks/clock_figures.tcl on the routed database |
-| flat hold buffers | 10% of cell area | 2.95% | release-1.3-3, checks/figures.tcl |
-| top static drop | 2.5% | 1.56% VDD, 1.35% VSS (own check); the command reads 8.07% and 8.31% | release-1.3-3 |
+| flat setup and hold, both levels, extracted | 0 ps | +10.5 ps, +6.4 ps at FF; every boundary path meets hold, least 13.2 ps | release-1.3-5, make flat-timing |
+| slice port budgets in every placement | 150 ps outside | met | release-1.3-5, make flat-timing |
+| tap insertion and spread at SS, extracted | 320 ps, 20 ps | not read on the present layout; 272.3 to 276.7 ps, 4.5 ps on the earlier one | release-1.3-3, make clock-figures |
+| insertion and skew over both levels at SS, extracted | 595 ps, 100 ps | not read on the present layout; on the earlier one at most 517.0 ps and a skew of 108.5 ps, missed | release-1.3-3, make clock-figures |
+| flat hold buffers | 10% of cell area | 2.88% | release-1.3-5, checks/figures.tcl |
+| top static drop | 2.5% | 1.56% VDD, 1.35% VSS (own check); the command reads 8.07% and 8.31% | own check release-1.3-3, the command release-1.3-5 |
 | drop over both levels | 3% | 1.52% VDD, 1.65% VSS at the slices' straps with the slice's own drop | release-1.3-3 |
 | spare groups within 20 um of every point of cell area | 20 um | 20 groups in the slice (0.53% of its cell area), 55 in the spine; farthest point 17.3 and 17.4 um | release-1.1 and release-1.3-3, make spares |
-| DRC, ASAP7 deck on samples of windows | no class beyond a stock block's | 0 judged markers in each of five samples a level: 40 of the slice's 198 windows and 346 of the top's 1,728 a sample; the default draw passes again on release 1.3's top | release-1.1, default draw and seeds 1 to 4; release-1.3-3, default draw |
+| DRC, ASAP7 deck on samples of windows | no class beyond a stock block's | 0 judged markers in each of five samples a level: 40 of the slice's 198 windows and 346 of the top's 1,728 a sample; the default draw passes on the present top | release-1.1, default draw and seeds 1 to 4; release-1.3-5, default draw |
 | power at the workload | none | 393.9 mW at the top, 46.4 mW a slice | release-1.3-3 |
 
 The command's drc item runs the deck on a sample of windows of the die, not on the whole layout, and `--seed` draws another sample. Which windows each of a level's five samples took was not read, so they are not counted as covering more than one sample's share of the layout.
 
 ## Signed off and open
 
-Signed off: the slice, with SIGNOFF PASS in every check and with `--release` (run release-1.1, and runs closure-5 to closure-10 and spares-2 before it), and SIGNOFF PASS again on its rebuilds in runs release-1.3 and release-1.3-3. The top is not signed off. In run release-1.3-3 release 1.3's top passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels and goals, wrote its row of runs/signoff.csv with `--record`, and gave SIGNOFF OPEN with only the two `tool:` items below open, as release 1.1's top did in run release-1.1. The project's own checks pass on that run, scan shift through all 36 chains, the scan outputs held in func, the four-state reset simulation on RTL and netlists, the figures of hold buffers and SLVT, the spine's one-cycle paths, the wells, the top's drop and the spares, except one. Flat timing and the clock figures read a clock skew over both levels of 108.5 ps against 100 ps (signoff/pending, release_1_3_skew). Its late end is one leaf of the spine tree beside slice 3, whose return registers arrive at up to 517.0 ps, and its early end a leaf copy in the north band at 408.5 ps; a fix needs a new clock tree (runs/release_1_3_3.rst). The tree of commit b3173fe gives 96.5 ps on the routed database before repair (runs/release_1_3_4.rst). With the port clock stage of commit 429bfd7 its layout gave SIGNOFF OPEN in run release-1.3-5 with only the two `tool:` items open; the project's checks on that layout had not finished when this README was written (runs/release_1_3_5.rst).
+Signed off: the slice, with SIGNOFF PASS in every check and with `--release` (run release-1.1), and SIGNOFF PASS again on its rebuilds in runs release-1.3 and release-1.3-3. The top is not signed off. On the layout of run release-1.3-5 the command passed lock, size, design, structure, coverage, bench, equiv, crossings, rtl, placement, gatesim, grid, parasitics, electrical, slack, corners, macros, power, exceptions, clocks, constrained, sdc, routing, mutants, drc, levels and goals, wrote the top's row of runs/signoff.csv with `--record`, and gave SIGNOFF OPEN with only the two `tool:` items below open. Of the project's own checks, the spares, the SLVT and hold-buffer figures, the wells, and flat timing in both modes at SS and FF with the slice budgets passed on that layout. The clock figures (tap spread, insertion and skew over both levels), the scan shift through all 36 chains, the scan outputs held in func, the four-state reset simulation, the spine's one-cycle paths and the top's own drop check did not report on it, and signoff/pending lists them (release_1_3_skew). The layout was built in stages over runs release-1.3-4 and release-1.3-5, not yet by one `make signoff` from a clean checkout.
 
 Open at the top, each in signoff/pending as a fault of the command (`tool:` row) with a check of the project's own that stands in:
 
 | item | the command | stand-in |
 |---|---|---|
-| static drop (ir) | 8.07% on VDD and 8.31% on VSS (runs release-1.1 and release-1.3-3): it feeds each slice's 73.6 mA into the top's grid at a single M1 node beside the slice's clock pin, also with the slice's M1 and M2 pin shapes taken out (run ir-exp-1) | `make top-ir` (checks/top_ir.py): 1.56% and 1.35% at the top, 1.52% and 1.65% at the slices' straps with the slice's own drop (run release-1.3-3). It spreads each slice's current over the 598 points a rail where the top's vias land on its M5 straps, and fails at 4.11% and 5.03% with every second bump removed (tests/cases/top_ir_half_bumps.toml) |
+| static drop (ir) | 8.07% on VDD and 8.31% on VSS (runs release-1.1, release-1.3-3 and release-1.3-5): it feeds each slice's 73.6 mA into the top's grid at a single M1 node beside the slice's clock pin, also with the slice's M1 and M2 pin shapes taken out (run ir-exp-1) | `make top-ir` (checks/top_ir.py): 1.56% and 1.35% at the top, 1.52% and 1.65% at the slices' straps with the slice's own drop (run release-1.3-3). It spreads each slice's current over the 598 points a rail where the top's vias land on its M5 straps, and fails at 4.11% and 5.03% with every second bump removed (tests/cases/top_ir_half_bumps.toml) |
 | wells item of lvs | 2,168 n-wells inside the slice outlines reach no tap, while it takes the slice as traced to its pins and not checked inside; the slice cell in the top's GDS equals the slice's GDS, and the slice passes the same item | `make wells` (checks/wells.py): every merged n-well of each final GDS holds n+ tap diffusion, 315 wells and 1,725 taps in the slice, 3,836 wells and 20,782 taps in the top |
 
 Seen and left: the least of the spine's one-cycle paths that cross slice rows is slice 1's return advance, from the south band to row 0 in one cycle, with 84.8 ps (`make spine-paths`, run release-1.3-3). Lane 7's port skid valid into its port register, 33.6 ps on release 1.1's top, has 334.4 ps now that the port skid registers are placed beside the port register. The top's Liberty view holds one clock-to-output table for each output, the latest path's, so the earliest `egress_data[0]` leaves 12.0 ps sooner at FF than the view says (run views-4). doc/integration.rst gives the allowance that a chip-level hold check must make. The path from lane 7's head start to the symbol table's pointer was the only failing endpoint of the routed release 1.3 top (-14.7 ps), and the first repair round closed it.
@@ -69,7 +69,7 @@ The range test, its model, cases and bench runs and its part of the interface ma
 
 The derivative keeps the 24 strongest beams of each group and carries release 1.3's function as RTL, the range test and both mends of the spine included. `make k24-source` writes its sources into build/k24/src from the tree's, renames `bsc_slice` to `bsc_slice_k24` (K = 24 by default) and `bsc_top` to `bsc_top_k24`, and applies the patches in k24/. It has its own design files (designs/bsc_slice_k24.json, designs/bsc_top_k24.json), case folder, sign-off configurations (signoff/bsc_slice_k24.toml, signoff/bsc_top_k24.toml, with the locked limits of the same names) and build folders, and is built from the same flow and checks as the release (flow/bsc_slice_k24, flow/bsc_top_k24, k24/*.mk). The plan's section Derivative at K = 24 derives its sizes, and the interface manual gives what changes for a user. Its runs are recorded in runs/k24_first_pass.rst, runs/release_1_3.rst and runs/release_1_3_3.rst.
 
-The derivative is not signed off. Its slice is unchanged: the RTL of the slice and its layout flow are those of the first pass, which gave SIGNOFF PASS in run k24-slice-record-1 and wrote its row of runs/signoff.csv. Timed at SS with 5% OCV, the candidates' key paths keep 81.5 ps at placement and 41.3 ps after routing and the list's loop 259.0 and 223.9 ps, and its synthesis maps to LVT and RVT only, since SLVT took 27.7% of the cells at the first synthesis. The second pass of the top, from the mended RTL, with the upright straps counted from release 1.1's die middle and the port skid registers in the port strips, was laid out at 7 threads beside release 1.3's top in run release-1.3-3. The command passed every item but the two `tool:` rows, as at release 1.3's top, after its run wrote the top's row of runs/signoff.csv, and every check of the project's own passed (`make checks-k24`), the tap spread of 5.0 ps included. The derivative is therefore in release 1.3's state without its skew miss: not signed off only because of the two `tool:` rows. The figures below of the top are of the second pass; the first pass (run k24-top-signoff-1) had both faults of the spine and missed the tap spread with 24.9 ps.
+The derivative is not signed off. Its slice is unchanged: the RTL of the slice and its layout flow are those of the first pass, which gave SIGNOFF PASS in run k24-slice-record-1 and wrote its row of runs/signoff.csv. Timed at SS with 5% OCV, the candidates' key paths keep 81.5 ps at placement and 41.3 ps after routing and the list's loop 259.0 and 223.9 ps, and its synthesis maps to LVT and RVT only, since SLVT took 27.7% of the cells at the first synthesis. Its top is laid out by release 1.3's flow at 7 threads. The layout handed off is that of run release-1.3-5, on which the command passed every item but the two `tool:` rows, with setup +13.6 ps, hold +9.2 ps and every register on a port path within 31.9 ps of the mean clock arrival. `make checks-k24` did not finish on it, so its clock figures have not been read. Rows of the table below that name run release-1.3-3 are of the top's earlier layout, from the flow of commit f9b0c75 with another clock tree, on which every check of the project's own passed.
 
 | figure | limit | derivative | run |
 |---|---|---|---|
@@ -83,14 +83,14 @@ The derivative is not signed off. Its slice is unchanged: the RTL of the slice a
 | SLVT share, hold buffers | 25%, 8% | 1.53%, 1.85% | checks/figures.tcl on k24-slice-route-1 |
 | static drop | 0.5% | 0.31% | k24-slice-signoff-1 |
 | die of the top | none yet | 244.512 x 712.8 um (174,288 um2) | k24-top-route-1, release-1.3-3 |
-| top setup at SS, hold at FF, extracted | 0 ps | +37.8 ps, +6.6 ps | release-1.3-3 |
+| top setup at SS, hold at FF, extracted | 0 ps | +13.6 ps, +9.2 ps | release-1.3-5 |
 | flat setup, hold at FF; boundary hold at SS and FF | 0 ps | +37.8 ps, +4.2 ps; 56.0 ps and 33.9 ps | release-1.3-3, make checks-k24 |
 | tap insertion and spread at SS | 320 ps, 20 ps | 274.0 to 279.0 ps, 5.0 ps | release-1.3-3 |
 | insertion and skew over both levels at SS | 595 ps, 100 ps | 482.4 ps, 76.6 ps | release-1.3-3 |
 | top drop, own check | 2.5%, 3% with the slices | 1.66% VDD, 1.45% VSS; worst east slice 1.66%; 1.96% and 1.75% with the slices | release-1.3-3 |
 | SLVT flat, flat hold buffers | 25%, 10% | 3.91%, 2.34% | release-1.3-3 |
 
-Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for the release. What stays open for the derivative is listed in signoff/pending under its names. The derivative's top shares the top's tree stage. Its figures above are of the tree of commit f9b0c75. With the tree of commit b3173fe it was routed in run release-1.3-4, and its final database missed the command's port skew by 0.4 ps at FF (50.4 ps against 50). With the port clock stage of commit 429bfd7 it passed every item but the two `tool:` rows in run release-1.3-5 (setup +13.6 ps, hold +9.2 ps, port registers at most 31.9 ps after the mean), and `make checks-k24` on that layout had not finished when this README was written.
+Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`make k24-bench-k12`), and both levels have 100% line and branch coverage, with the mutants as for the release. What stays open for the derivative is listed in signoff/pending under its names.
 
 ## Test command and tools
 
@@ -106,8 +106,8 @@ Release 1.2's metal change is kept in the tree but is outside the build and CI: 
 
 ## Releases
 
-- 1.3, RTL of commit 68ca218 and flow of commit f9b0c75 (run release-1.3-3): release 1.2's range test as RTL, the lane pipe's single-PRB flag cleared with each symbol start, and the spine's scan outputs held in func; the top laid out again with the port skid registers beside their slices. Slice signed off again; the top SIGNOFF OPEN on the two `tool:` rows and missing the skew over both levels by 8.5 ps, not signed off. The tree of commit b3173fe for the skew was routed in run release-1.3-4 and not yet judged.
-- K = 24 derivative, first pass from commit c4fe27a (runs k24-slice-record-1, k24-top-signoff-1, k24-checks-1): RTL frozen, slice signed off; second pass of the top on release 1.3's RTL and flow in run release-1.3-3, SIGNOFF OPEN on the two `tool:` rows with every project check passed, not signed off.
+- 1.3, RTL of commit 68ca218 and the top's layout from the flow of commit 429bfd7 (run release-1.3-5): release 1.2's range test as RTL, the lane pipe's single-PRB flag cleared with each symbol start, and the spine's scan outputs held in func; the top laid out again with the port skid registers beside their slices, a new spine clock tree and the port clock stage. Slice signed off again; the top SIGNOFF OPEN on the two `tool:` rows with its clock skew over both levels not yet read, not signed off.
+- K = 24 derivative, first pass from commit c4fe27a (runs k24-slice-record-1, k24-top-signoff-1, k24-checks-1): RTL frozen, slice signed off; its top on release 1.3's RTL and flow in run release-1.3-5, SIGNOFF OPEN on the two `tool:` rows with its clock figures not yet read, not signed off.
 - 1.2, built from commit 36a324a (run release-1.2): the TIMING range test as a metal-only change of release 1.1's top from 15 spine spares, open at the top on the same two `tool:` rows. Its scripts run at commit 3af42e7.
 - 1.1, built from commit 42b5aa4 (run release-1.1): spare groups at both levels for metal-only changes, and the top closed with only the two `tool:` rows open.
 - 1.0, commit 9ebf401: the slice signed off; the top built with its clock H-tree, missing setup inside the spine (run closure-5).
