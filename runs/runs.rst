@@ -1370,3 +1370,25 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - 24,901 synthesized, 28,636 placed
      - 4,795.0
      - release_1_3_5.rst
+   * - release-1.3-6
+     - top
+     - make signoff on a clean clone of fa9eb0a with an empty build folder, both lines side by side: slices to GDS, release 1.3's top through both repair rounds with the figures of runs release-1.3-4 and release-1.3-5 at every stage; skew over both levels 96.5 ps on the routed database (probe); stopped in the port clock stage at the session's end
+     - +10.4
+     - 0
+     - +8.4
+     - 0
+     - 0 (router)
+     - 24,901 synthesized
+     - \-
+     - release_1_3_6.rst
+   * - release-1.3-6-k24
+     - top
+     - bsc_top_k24 in the same make signoff at 7 threads: routed, repair round 1 with run release-1.3-4's figures; stopped in round 2 at the session's end
+     - -4.0
+     - -4.0
+     - +8.9
+     - 0
+     - 0 (router)
+     - \-
+     - \-
+     - release_1_3_6.rst
