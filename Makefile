@@ -147,21 +147,18 @@ signoff:
 	exit $$status
 
 # release 1.x within RELEASE_THREADS. its layouts take the thread counts that
-# its recorded rows were made at. the slice-level and top-level runs of the
-# command share the budget.
+# its recorded rows were made at. the top's run of the command reads the
+# slice's finished run (levels, power), so the slice's run ends first.
 RELEASE_THREADS ?= 8
 release_layout = THREADS=8 TOP_THREADS=8
-release_split = $(shell echo $$(( $(RELEASE_THREADS) / 2 )))
 final_dbs = CHECK_SLICE_DB=build/bsc_slice/6_final.odb CHECK_TOP_DB=build/bsc_top/6_final.odb
 signoff-release:
 	@mkdir -p build/logs
 	@status=0; \
 	$(MAKE) gds $(release_layout) || exit 1; \
 	$(MAKE) top-gds $(release_layout) || exit 1; \
-	signoff run signoff/bsc_slice.toml -j $(release_split) > build/logs/signoff_bsc_slice.log 2>&1 & slice=$$!; \
-	signoff run signoff/bsc_top.toml -j $(release_split) > build/logs/signoff_bsc_top.log 2>&1 & top=$$!; \
-	wait $$slice || status=1; \
-	wait $$top || status=1; \
+	signoff run signoff/bsc_slice.toml -j $(RELEASE_THREADS) > build/logs/signoff_bsc_slice.log 2>&1 || status=1; \
+	signoff run signoff/bsc_top.toml -j $(RELEASE_THREADS) > build/logs/signoff_bsc_top.log 2>&1 || status=1; \
 	cat build/logs/signoff_bsc_slice.log build/logs/signoff_bsc_top.log; \
 	$(MAKE) checks CHECK_THREADS=$(RELEASE_THREADS) $(final_dbs) || status=1; \
 	exit $$status
@@ -171,7 +168,6 @@ signoff-release:
 K24_BUDGET ?= 7
 K24_SLICE_THREADS ?= 4
 K24_TOP_THREADS ?= 7
-k24_split = $(shell echo $$(( $(K24_BUDGET) / 2 )))
 k24_layout = TOP_LINE=k24 THREADS=$(K24_SLICE_THREADS) TOP_THREADS=$(K24_TOP_THREADS)
 signoff-k24:
 	@mkdir -p build/logs
@@ -179,10 +175,8 @@ signoff-k24:
 	$(MAKE) k24-source || exit 1; \
 	$(MAKE) gds $(k24_layout) || exit 1; \
 	$(MAKE) top-gds $(k24_layout) || exit 1; \
-	signoff run signoff/bsc_slice_k24.toml -j $(k24_split) > build/logs/signoff_bsc_slice_k24.log 2>&1 & slice=$$!; \
-	signoff run signoff/bsc_top_k24.toml -j $$(( $(K24_BUDGET) - $(k24_split) )) > build/logs/signoff_bsc_top_k24.log 2>&1 & top=$$!; \
-	wait $$slice || status=1; \
-	wait $$top || status=1; \
+	signoff run signoff/bsc_slice_k24.toml -j $(K24_BUDGET) > build/logs/signoff_bsc_slice_k24.log 2>&1 || status=1; \
+	signoff run signoff/bsc_top_k24.toml -j $(K24_BUDGET) > build/logs/signoff_bsc_top_k24.log 2>&1 || status=1; \
 	cat build/logs/signoff_bsc_slice_k24.log build/logs/signoff_bsc_top_k24.log; \
 	$(MAKE) checks-k24 CHECK_THREADS=$(K24_BUDGET) || status=1; \
 	exit $$status
