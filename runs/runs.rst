@@ -1392,3 +1392,36 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - release_1_3_6.rst
+   * - release-1.3-7-slices
+     - slice
+     - the command on both slices in make signoff's run release-1.3-7 (-j 2, own output folders): SIGNOFF PASS on both, power 46.421 mW (release 1.3) and 46.802 mW (derivative), which with the tops' own 23.232 and 24.154 mW give the tops' recorded 394.6 and 398.57 mW
+     - +88.5 / +41.3
+     - 0
+     - +6.4 / +4.2
+     - 0
+     - 0
+     - 26,258 / 29,838 synthesized
+     - 3,994.5 / 4,442.3
+     - release_1_3_7.rst
+   * - release-1.3-7
+     - top
+     - make signoff on a clean clone of 4c5cb07 (slice command before top command) with an empty build folder, both lines side by side: slices to GDS, release 1.3's top through both repair rounds with the figures of runs release-1.3-4 to release-1.3-6 at every stage; stopped in the port clock stage at the session's end, before the command at the tops
+     - +10.4
+     - 0
+     - +8.4
+     - 0
+     - 0 (router)
+     - 24,901 synthesized
+     - \-
+     - release_1_3_7.rst
+   * - release-1.3-7-k24
+     - top
+     - bsc_top_k24 in the same make signoff at 7 threads: routed, repair round 1 with run release-1.3-4's figures; stopped in round 2 at the session's end
+     - -4.0
+     - -4.0
+     - +8.9
+     - 0
+     - 0 (router)
+     - \-
+     - \-
+     - release_1_3_7.rst
