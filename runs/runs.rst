@@ -1425,3 +1425,25 @@ One row per run that reached a stage and decided something. Slack is at SS with 
      - \-
      - \-
      - release_1_3_7.rst
+   * - release-1.3-8
+     - top
+     - make signoff on a clean clone of a413600 with an empty build folder on a new machine, the derivative held for 82 minutes: release 1.3's top routed alone in 69 min, both repair rounds and the port clock stage's repeater with the figures of runs release-1.3-4 to release-1.3-7; stopped in the port clock stage's reroute at the session's end, before the command at the tops
+     - +10.4
+     - 0
+     - +8.4
+     - 0
+     - 0 (router)
+     - 24,901 synthesized
+     - \-
+     - release_1_3_8.rst
+   * - release-1.3-8-k24
+     - top
+     - bsc_top_k24 in the same make signoff at 7 threads: routed, repair round 1 with run release-1.3-4's figures; stopped in round 2 at the session's end
+     - -4.0
+     - -4.0
+     - +8.9
+     - 0
+     - 0 (router)
+     - \-
+     - \-
+     - release_1_3_8.rst

@@ -98,7 +98,7 @@ Every run of both derivative benches ends in BENCH FAIL on the K = 12 design (`m
 
 It runs the release's checks and the derivative's side by side. The release's part runs the model's unit tests, checks that tests/cases/ matches its generator, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through placement, runs `signoff run --early` on the placed slice and on the synthesized top, and holds the placed slice to its floorplan and scan targets. The derivative's part (`make ci-k24`) writes its copy, runs its model tests, its benches on the K = 12 design (`make k24-bench-k12`) and `--only lock,design,bench,coverage,mutants` at both derivative levels, takes its slice through placement with `--early` and holds it to the floorplan check, then synthesizes `bsc_top_k24` and runs `--early` on its netlist. The early runs on the tops' netlists judge constraints, exceptions and ports; with no slice Liberty built in CI they do not judge the slices' paths, as the command's note says. Any failure fails CI. In run ci-clean-clone-11, `make ci THREADS=2 K24_CI_THREADS=2` on a clean clone of commit 75954cd passed in 33 minutes with both tops' layout runs beside it; CI's own thread counts (8 and 6) took 21 minutes in run ci-clean-clone-10, before the derivative top's synthesis and early run were added.
 
-`make signoff` rebuilds every level of both lines from the RTL to GDS, runs the command on each and the project's own checks, and fails if any of them fails. `make signoff-release` and `make signoff-k24` build one line alone. Each line keeps all the jobs it runs at once within its own thread budget, 8 for the release and 7 for the derivative, so that the two fit the 15 cores. Within a line the command runs on the slice to its end and then on the top, each at the line's whole budget: the top's levels item needs the slice's finished run on the same GDS and RTL, and the top's power counts each slice copy at that run's figure, so a slice run that is still going, or has just emptied its folder, fails both at the top. The placer and router give the same layout only at the same thread counts, and the rows of runs/signoff.csv, which the record item compares, come from runs at fixed counts: the release's slice and top are laid out at 8 threads, the derivative's slice at 4 and its top at 7, and the make targets pin these. Side by side, the two lines reached the end of both tops' repair rounds after about six hours in run release-1.3-6, and the stages that remain take about three and a half hours more, so one `make signoff` of both lines (about nine and a half hours) does not fit in an eight-hour session. It can end only in a later session that keeps the build folder, since make skips each stage whose inputs' content is unchanged. No `make signoff` with this order has yet reached the command at the tops: run release-1.3-7 (commit 4c5cb07) stopped in release 1.3's port clock stage, with the figures of run release-1.3-6 at every stage it reached. Peak memory was 43.7 GB of 47 GB, in both tops' repair reroutes. `make views` writes the hand-off views of both levels, which doc/integration.rst lists with the rest of what the chip needs. The build folder is `build/`.
+`make signoff` rebuilds every level of both lines from the RTL to GDS, runs the command on each and the project's own checks, and fails if any of them fails. `make signoff-release` and `make signoff-k24` build one line alone. Each line keeps all the jobs it runs at once within its own thread budget, 8 for the release and 7 for the derivative, so that the two fit the 15 cores. Within a line the command runs on the slice to its end and then on the top, each at the line's whole budget: the top's levels item needs the slice's finished run on the same GDS and RTL, and the top's power counts each slice copy at that run's figure, so a slice run that is still going, or has just emptied its folder, fails both at the top. The placer and router give the same layout only at the same thread counts, and the rows of runs/signoff.csv, which the record item compares, come from runs at fixed counts: the release's slice and top are laid out at 8 threads, the derivative's slice at 4 and its top at 7, and the make targets pin these. Side by side, the two lines reached the end of both tops' repair rounds after about six hours in run release-1.3-6, and the stages that remain take about three and a half hours more, so one `make signoff` of both lines (about nine and a half hours) does not fit in an eight-hour session. One line alone is not much faster (release 1.3's top routed in 69 minutes alone and in 70 to 79 beside the derivative, run release-1.3-8), so `make signoff-release` alone takes about eight and a half hours. Either can end only in a later session that keeps the build folder, since make skips each stage whose inputs' content is unchanged. No `make signoff` with this order has yet reached the command at the tops: runs release-1.3-7 (commit 4c5cb07) and release-1.3-8 (commit a413600) stopped in release 1.3's port clock stage, with the figures of run release-1.3-6 at every stage they reached. Peak memory was 43.7 GB of 47 GB, in both tops' repair reroutes. `make views` writes the hand-off views of both levels, which doc/integration.rst lists with the rest of what the chip needs. The build folder is `build/`.
 
 The flow needs OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy and the klayout module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command, configured by signoff/bsc_slice.toml and signoff/bsc_top.toml, and for the derivative signoff/bsc_slice_k24.toml and signoff/bsc_top_k24.toml. doc/plan.rst is the specification with the floorplan and clocking, doc/interface.rst the interface manual, doc/integration.rst the integration notes, doc/design_review.rst the review table, and runs/ the table of runs with a record of each run that decided something.
 
